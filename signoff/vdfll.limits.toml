@@ -81,3 +81,9 @@ output_ns = [0.0, 12.5]
 [[goal]]
 figure = "bench_ms_cycles"
 max = 75000
+
+# outline, fixed at RTL freeze: 3,794.08 x 1,897.04 um, 2:1 at 45% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7197400
+max = 7197650
