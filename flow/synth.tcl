@@ -18,11 +18,15 @@ hierarchy -check -top $design
 setattr -set keep 1 t:sky130_sram_*
 
 # Generic synthesis per unit
-if {$synth_booth} {
-    synth -top $design -booth -run :fine
-} else {
-    synth -top $design -run :fine
-}
+# State machines keep the RTL's encoding and every register stays its own
+# flop: recoding and merging equal registers leave registers that the RTL
+# check cannot pair, and merging undoes the RTL's fan-out copies.
+synth -top $design -run :coarse
+yosys proc
+setattr -set keep 1 {t:$*dff*}
+set generic_options {-nofsm}
+if {$synth_booth} { lappend generic_options -booth }
+synth -top $design {*}$generic_options -run coarse:fine
 opt -fast -full
 memory_map
 opt -full
