@@ -60,8 +60,10 @@ if {$property eq "NULL"} {
 
 # Outline
 set ratio [expr {double([$die dx]) / [$die dy]}]
-result outline [expr {abs($ratio - 2.0) < 1e-3 && [$die xMin] == 0 && [$die yMin] == 0}] \
-    [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+set frozen [expr {abs([um [$die dx]] - $frozen_die_width) < 0.005 && abs([um [$die dy]] - $frozen_die_height) < 0.005}]
+result outline [expr {$frozen && abs($ratio - 2.0) < 1e-3 && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die %.2f x %.2f um (frozen %.2f x %.2f), ratio %.4f" [um [$die dx]] [um [$die dy]] \
+    $frozen_die_width $frozen_die_height $ratio]
 
 # Macros: slots, orientation, grid, spacing
 set halo [expr {round($macro_halo * $dbu)}]

@@ -90,8 +90,12 @@ if {$die_height - 2 * $margin < $macros_height} {
 }
 
 # Die on the site grid, core on whole sites and rows
-set die_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
-set die_height [expr {$die_width / 2.0}]
+# The outline was fixed at RTL freeze. The derivation above is only reported,
+# so that a netlist change shows as utilization and never moves the die.
+set derived_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set sized_by "frozen outline"
 set core_llx [expr {ceil($margin / $site_width) * $site_width}]
 set core_lly [expr {ceil($margin / $row_height) * $row_height}]
 set core_urx [expr {$die_width - $core_llx}]
@@ -207,6 +211,7 @@ set report [open $out_dir/floorplan.rpt w]
 puts $report [format "die                  %.2f x %.2f um" $die_width $die_height]
 puts $report [format "core                 %.2f %.2f %.2f %.2f um" $core_llx $core_lly $core_urx $core_ury]
 puts $report "sized by             $sized_by"
+puts $report [format "derived die width    %.2f um" $derived_width]
 puts $report [format "synthesis cells      %.0f um2" $cell_area]
 puts $report [format "scan flops           %d, +%.0f um2" $flop_count $scan_delta]
 puts $report [format "scan netlist         %.0f um2" $scan_area]

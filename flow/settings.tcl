@@ -47,6 +47,9 @@ set clock_period_ps 13333
 set synth_booth 1
 
 # Floorplan
+# Outline fixed at RTL freeze (3,794.08 x 1,897.04 um)
+set frozen_die_width 3794.08
+set frozen_die_height 1897.04
 set target_utilization 0.45
 set utilization_tolerance 0.01
 set die_core_margin 10.0
@@ -87,5 +90,6 @@ set strap4_offset 13.57
 set strap5_width 1.6
 set strap5_pitch 27.2
 set strap5_offset 13.6
+set supply_pin_length 4.0
 
 foreach stage {place cts route} { source flow/settings_$stage.tcl }

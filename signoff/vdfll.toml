@@ -173,3 +173,8 @@ reason = "configuration held in pclk registers while the request is up; the core
 scheme = "qualified"
 from = ["apb.stat_held"]
 reason = "status and counters held in clk_core registers while the request is up; pclk takes them after the synchronized request changes"
+
+# Each SRAM is charged 5 mW for the IR check, a busy macro at 75 MHz.
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
