@@ -714,8 +714,9 @@ Clocks, resets and modes
 
 Hold uncertainty is 50 ps everywhere. The three clocks are asynchronous to each
 other in both modes, and there are no generated clocks. Slow rates come from
-enables, and clock gating uses ``clock_gate`` (the sky130 sdlclkp cell) with its
-test enable tied to ``scan_en``.
+enables, and clock gating uses ``clock_gate`` (the sky130 sdlclkp cell, drive 4)
+with its test enable tied to ``scan_en``. Each gate clocks up to 32 flops, and
+the drive-1 cell took 1.15 ns to do that at ss (review finding D8).
 
 Crossings
 ---------
@@ -788,7 +789,10 @@ the first synthesis, which is recorded in runs/.
 
 With 0.645 mm2 of scan netlist, 0.074 mm2 of taps and 2.470 mm2 of macros
 at 45%, the core is 7.07 mm2, and the die is 3,794.08 by 1,897.04 um
-(7.198 mm2, run r05). This outline is fixed from the RTL freeze on. The ring and dump tiers are 120 um apart and the covariance tiers
+(7.198 mm2, run r05). This outline is fixed from the RTL freeze on: the
+floorplan takes these numbers, reports the die that the rule above would give
+for the current netlist, and the floorplan check reports the utilization that
+results. The ring and dump tiers are 120 um apart and the covariance tiers
 403 um. Every macro's top edge sits 0.8 um above a multiple of 6.9 um, which
 routes on this kit.
 
@@ -809,8 +813,10 @@ edge and met3 on the west and east edges.
 
 The power grid is met1 rails, met4 vertical straps and met5 horizontal straps.
 The macros' met4 supply pins join met5 straps that cross them. Signals use met1
-to met4 only. VPWR and VGND are fed at the ends of the met5 straps on the west
-and east edges.
+to met4 only. The met5 straps run from the west edge of the die to the east
+edge, and the chip connects to them only there, so VPWR and VGND are block pins
+4 um long at each strap end and nowhere else. The IR drop check feeds the grid
+through those pins, at 5 mW for each SRAM.
 
 RTL freeze
 ----------

@@ -6,7 +6,9 @@ module clock_gate (
     output wire gclk
 );
 
-    sky130_fd_sc_hd__sdlclkp_1 gate (
+    // Drive 4, since each gate clocks its own group of about 32 flops with
+    // no buffer below it; the drive-1 cell took 1.15 ns to do that at ss.
+    sky130_fd_sc_hd__sdlclkp_4 gate (
         .CLK  (clk),
         .GATE (enable),
         .SCE  (test_enable),

@@ -1,5 +1,5 @@
 // Behavioural model of the sky130 clock gate with scan enable
-module sky130_fd_sc_hd__sdlclkp_1 (
+module sky130_fd_sc_hd__sdlclkp_4 (
     input  wire CLK,
     input  wire GATE,
     input  wire SCE,

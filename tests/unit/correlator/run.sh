@@ -6,7 +6,7 @@ BUILD=build/unit/correlator
 mkdir -p "$BUILD/data"
 
 RTL="rtl/synchronizer.v rtl/clock_gate.v rtl/channel_context.v rtl/correlator.v rtl/sample_ring.v rtl/sram_512x32.v rtl/dump1_port.v"
-MODELS="tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+MODELS="tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 TB="${TB:-tests/unit/correlator/tb_correlator.v}"
 
 if ! python3 tests/unit/correlator/reference.py "$BUILD/data"; then
