@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=replays_r1",
       "+test=replays_r0",
+      "+test=running",
       "+test=reset_each",
       "+test=reset_min",
       "+test=reset_fe_sweep",

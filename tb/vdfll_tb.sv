@@ -4,9 +4,9 @@
 
 module vdfll_tb;
 
-    localparam real FE_PERIOD   = 61.035;
+    localparam real FE_NOMINAL  = 61.035;
     localparam real PCLK_PERIOD = 25.0;
-    localparam int  MAX_FE      = 131072;
+    localparam int  MAX_FE      = 163840;
     localparam int  MAX_ENTRIES = 4096;
     localparam int  MAX_PACKETS = 600;
     localparam int  BLOCK_SAMPLES = 16384;
@@ -98,6 +98,7 @@ module vdfll_tb;
     string       case_root = "tests/cases";
     int unsigned seed = 1;
     real         core_period = 13.333;
+    real         fe_period = FE_NOMINAL;
     real         watchdog_ns = 0.0;
     bit          clocks_ready = 1'b0;
 
@@ -118,9 +119,9 @@ module vdfll_tb;
         #17.3;
         forever begin
             clk_fe = 1'b1;
-            #(FE_PERIOD / 2.0);
+            #(fe_period / 2.0);
             clk_fe = 1'b0;
-            #(FE_PERIOD / 2.0);
+            #(fe_period / 2.0);
         end
     end
 
@@ -648,11 +649,11 @@ module vdfll_tb;
     // common sequences
 
     function automatic real fe_reset_min();
-        return 2.0 * FE_PERIOD + 3.0 * core_period;
+        return 2.0 * fe_period + 3.0 * core_period;
     endfunction
 
     function automatic real core_reset_min();
-        return 3.0 * core_period + 3.0 * FE_PERIOD + 3.0 * PCLK_PERIOD;
+        return 3.0 * core_period + 3.0 * fe_period + 3.0 * PCLK_PERIOD;
     endfunction
 
     function automatic real apb_reset_min();
@@ -746,9 +747,27 @@ module vdfll_tb;
         end
     endtask
 
-    // the chains of consecutive live blocks and their replay counts
+    // A pass and an epoch with every channel in it take about 15,500 cycles,
+    // so a chain has ended once no packet has begun for this many cycles
+    // after its last one.
+    localparam int CHAIN_QUIET = 24000;
+
+    // waits until packet index has begun, or the stream has been quiet since the packet before it
+    task automatic wait_chain_end(input int index);
+        longint quiet_from;
+        quiet_from = (index > 0 && index <= packet_count) ? packet_last_cycle[index - 1] : core_cycle;
+        while (packet_count <= index && beat_in_packet == 0 && core_cycle < quiet_from + CHAIN_QUIET)
+            #1000;
+        while (packet_count <= index && beat_in_packet != 0)
+            #1000;
+    endtask
+
+    // The chains of consecutive live blocks and their replay counts. The chain
+    // of each block but the last ends at the next live packet; the last one's
+    // end is that packet too, or with bounded a quiet stream after its replays.
     task automatic check_chains(input string name, input int from, input int first_block, input int count,
-                                input int replays_first, input int replays_max, input real timeout_us);
+                                input int replays_first, input int replays_max, input real timeout_us,
+                                input bit bounded = 1'b0);
         int live;
         int next;
         int replays;
@@ -760,8 +779,15 @@ module vdfll_tb;
                 check_true(1'b0, $sformatf("no live packet for block %0d", first_block + m));
                 break;
             end
-            wait_packets(live + replays + 2, timeout_us);
+            if (bounded && m == count - 1) begin
+                wait_packets(live + replays + 1, timeout_us);
+                wait_chain_end(live + replays + 1);
+            end else begin
+                wait_packets(live + replays + 2, timeout_us);
+            end
             next = first_live_after(live + 1);
+            if (bounded && m == count - 1 && next < 0 && packet_count == live + replays + 1)
+                next = packet_count;
             check_true(next == live + replays + 1,
                        $sformatf("block %0d: %0d replay packets, expected %0d", first_block + m,
                                  (next < 0 ? packet_count : next) - live - 1, replays));
@@ -777,12 +803,26 @@ module vdfll_tb;
     // ------------------------------------------------------------------
     // model cases
 
+    // assistance for later blocks, sent after RUN
+    int later_first = 0;
+    int later_count = 0;
+    bit later_done = 1'b0;
+    bit later_sent = 1'b0;
+
+    task automatic send_later();
+        longint last;
+        assist_send(later_first, later_count, 1'b0, later_sent, last);
+        later_done = 1'b1;
+    endtask
+
     task automatic bring_up_case(input string name, output bit ok);
         logic [31:0] ctrl_entries [0:7];
         int ctrl_count;
         bit sent;
+        bit header;
         longint last;
         int valid;
+        int early_count;
 
         load_case(name, ok);
         if (!ok)
@@ -800,11 +840,20 @@ module vdfll_tb;
             end
         end
 
-        // assistance
-        for (int e = 1; e <= assist_count; e++)
+        // assistance: the packets for block 0 now, the rest after RUN
+        early_count = assist_count;
+        header = 1'b1;
+        for (int e = 1; e <= assist_count; e++) begin
             assist_buffer[e - 1] = assist_mem[e][64:0];
+            if (header && early_count == assist_count && assist_mem[e][63:56] != TYPE_SYNC
+                && assist_mem[e][43:28] != 16'd0)
+                early_count = e - 1;
+            header = assist_mem[e][64];
+        end
+        later_first = early_count;
+        later_count = assist_count - early_count;
         check_begin("assistance_accepted");
-        assist_send(0, assist_count, 1'b0, sent, last);
+        assist_send(0, early_count, 1'b0, sent, last);
         check_true(sent, "assistance stream stalled");
         check_end();
         wait_us(2.0);
@@ -819,18 +868,24 @@ module vdfll_tb;
             apb_write(ADDR_CTRL, ctrl_entries[e]);
         fe_from_file = 1'b1;
         release_samples();
+        if (later_count > 0) begin
+            $display("  %0d assistance beats for later blocks sent after RUN", later_count);
+            fork
+                send_later();
+            join_none
+        end
     endtask
 
-    // random ready with four 20,000-cycle stalls, starting with the first packet
+    // random ready with four 8,000-cycle stalls, starting with the first packet
     bit stalls_done = 1'b0;
 
     task automatic random_stalls();
         wait (packet_count > 0);
         ready_percent = 70;
         for (int s = 0; s < 4; s++) begin
-            wait_core_cycles(5000 + $urandom_range(15000));
+            wait_core_cycles(2000 + $urandom_range(6000));
             ready_stall = 1'b1;
-            wait_core_cycles(20000);
+            wait_core_cycles(8000);
             ready_stall = 1'b0;
         end
         ready_percent = 100;
@@ -863,7 +918,7 @@ module vdfll_tb;
                 random_stalls();
             join_none
         compare_stream = 1'b1;
-        deadline = $realtime + (real'(fe_count) * FE_PERIOD) + 1.5e6;
+        deadline = $realtime + (real'(fe_count) * fe_period) + 1.5e6;
         while (stream_index < limit && $realtime < deadline)
             #1000;
 
@@ -872,6 +927,11 @@ module vdfll_tb;
                    $sformatf("%0d of %0d expected beats arrived", stream_index, limit));
         check_true(stream_mismatches == 0, $sformatf("%0d beats differ from the model", stream_mismatches));
         check_end();
+        if (later_count > 0) begin
+            check_begin("later_assistance_accepted");
+            check_true(later_done && later_sent, "assistance for later blocks not accepted");
+            check_end();
+        end
 
         wait_us(5.0);
         check_counters({name, "_counters"}, 0, 0, 0, 0);
@@ -969,10 +1029,12 @@ module vdfll_tb;
         if (!ok)
             return;
 
-        // stall up to 5 ms after the first sample, from the middle of the first packet
+        // Stall from the middle of the first packet to 2.9 ms after the first
+        // sample: the chain of block 1 fills the second buffer and loses its
+        // replay packet, and the live packet of block 2 follows the stall.
         fe_mark_index = FE_LEAD;
         wait (fe_mark_cycle >= 0);
-        stall_until = $realtime + 5.0e6;
+        stall_until = $realtime + 2.9e6;
         wait (packet_count > 0 || beat_in_packet >= 16);
         ready_stall = 1'b1;
         stall_start = core_cycle;
@@ -1245,15 +1307,18 @@ module vdfll_tb;
         next_live_block(block);
         count = build_handover(5, block + 1, 32'h0123_4567, 32'h0765_4321, 32'h0);
         send_built(count, "hand-over");
-        wait_live(block + 1, from, 2500.0, live);
+        // the hand-over is applied once the chain of the block before it has ended
+        wait_live(block, from, 2500.0, live);
+        if (live >= 0)
+            wait_chain_end(live + 1);
         wait_us(5.0);
         read_counter(ADDR_CHAN_VALID, value);
         check_true(value == 32'h020, $sformatf("CHAN_VALID %03h after a hand-over to channel 5", value));
         for (int p = from; p < packet_count; p++)
             check_true(!packet_flag(p, 27), $sformatf("packet %0d flags a gap after rst_core_n", p));
         check_end();
-        check_chains("replays_after_core_reset", from, 0, 1, 0, 3, 1500.0);
-        check_chains("config_sweep_schedule", from, 0, 1, 0, 3, 1500.0);
+        check_chains("replays_after_core_reset", from, 0, 1, 0, 3, 1500.0, 1'b1);
+        check_chains("config_sweep_schedule", from, 0, 1, 0, 3, 1500.0, 1'b1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1262,7 +1327,7 @@ module vdfll_tb;
     task automatic random_traffic();
         ready_percent = 40 + $urandom_range(60);
         sync_traffic = 1'b1;
-        #(real'($urandom_range(300000)));
+        #(real'($urandom_range(150000)));
     endtask
 
     task automatic test_reset_min();
@@ -1351,13 +1416,17 @@ module vdfll_tb;
             check_counters($sformatf("min_reset_%s_%0d_counters", label, round), 0, gaps, 0, 0);
 
             // service comes back with the replay count the gap-free blocks allow
+            // The first round ends at the next live packet, so that rst_core_n
+            // in the next one meets a chain; the others end once the stream is
+            // quiet.
             if (scenario == 1 || scenario == 3) begin
-                check_chains($sformatf("min_reset_%s_%0d_chains", label, round), from, 0, 1, 0, 3, 2500.0);
+                check_chains($sformatf("min_reset_%s_%0d_chains", label, round), from, 0, 1, 0, 3, 2500.0,
+                             round >= 1);
             end else begin
                 next_live_block(value);
                 replays = (scenario == 0) ? 0 : (value < 3 ? value : 3);
                 check_chains($sformatf("min_reset_%s_%0d_chains", label, round), packet_count, value,
-                             1, replays, 3, 2500.0);
+                             1, replays, 3, 2500.0, round >= 1);
             end
         end
     endtask
@@ -1519,6 +1588,14 @@ module vdfll_tb;
     // ------------------------------------------------------------------
     // assistance errors
 
+    // A packet for the next live block is applied as soon as the engine is
+    // idle, so at the latest when a running chain ends; with no replay that is
+    // one pass and one epoch.
+    task automatic wait_engine_idle();
+        wait_core_cycles(CHAIN_QUIET);
+        wait_us(5.0);
+    endtask
+
     task automatic send_malformed(input int count, input logic [64:0] beats [0:7]);
         for (int b = 0; b < count; b++)
             assist_buffer[b] = beats[b];
@@ -1594,8 +1671,7 @@ module vdfll_tb;
         next_live_block(block);
         count = build_handover(4, block, 32'h0800_0000, 32'h0100_0000, 32'h0);
         send_built(count, "hand-over");
-        wait_live(block, from, 2500.0, live);
-        wait_us(5.0);
+        wait_engine_idle();
         read_counter(ADDR_CHAN_VALID, value);
         check_true(value == 32'h010, $sformatf("CHAN_VALID %03h, expected 010", value));
         check_end();
@@ -1664,8 +1740,7 @@ module vdfll_tb;
         next_live_block(block);
         count = build_handover(11, block, 32'h0800_0000, 32'h0100_0000, 32'h0);
         send_built(count, "hand-over");
-        wait_live(block, from, 2500.0, live);
-        wait_us(5.0);
+        wait_engine_idle();
         read_counter(ADDR_REJECT, value);
         check_true(value == 0, $sformatf("ASSIST_REJECT_COUNT %0d after the cut packet", value));
         read_counter(ADDR_LATE, value);
@@ -1808,21 +1883,38 @@ module vdfll_tb;
             // 40 ns leaves 25,000 cycles a millisecond, less than two passes need
             core_period = 40.0;
         end
-        void'($urandom(seed));
+        // The model runs, the hand-over and assistance runs and the rst_fe_n
+        // sweep take their samples two or three times as fast, which leaves
+        // out idle cycles between the chains. The model is untimed, and a
+        // chain ends well before the next block: one with no replay (about
+        // 15,500 cycles) within the 25,000 cycles of a block at three times
+        // the rate, and one with a replay (about 31,000 cycles) within the
+        // 37,500 at twice it. The sweep steps in clk_core cycles from a port
+        // sample, so it still meets every stage of the word's crossing.
         case (test_name)
-            "workload", "backpressure", "replays_r1": watchdog_ns = 9.0e6;
-            "reset_each": watchdog_ns = 12.0e6;
-            "reset_min": watchdog_ns = 12.0e6;
-            "reset_fe_sweep": watchdog_ns = 12.0e6;
+            "running", "replays_r0", "assist_errors": fe_period = FE_NOMINAL / 3.0;
+            "replays_r1", "handover", "reset_fe_sweep": fe_period = FE_NOMINAL / 2.0;
+            default: fe_period = FE_NOMINAL;
+        endcase
+        void'($urandom(seed));
+        // about half as long again as a passing run
+        case (test_name)
+            "workload": watchdog_ns = 8.0e6;
+            "backpressure", "running", "handover": watchdog_ns = 6.0e6;
+            "replays_r1", "assist_errors": watchdog_ns = 5.0e6;
+            "replays_r0": watchdog_ns = 4.0e6;
+            "reset_each", "reset_min": watchdog_ns = 12.0e6;
+            "reset_fe_sweep": watchdog_ns = 8.0e6;
             default: watchdog_ns = 9.0e6;
         endcase
         clocks_ready = 1'b1;
-        $display("test %s, clk_core %.3f ns, seed %0d", test_name, core_period, seed);
+        $display("test %s, clk_core %.3f ns, clk_fe %.3f ns, seed %0d", test_name, core_period, fe_period, seed);
 
         case (test_name)
             "workload": compare_case("workload", 1'b1, 3, 1'b0);
             "replays_r1": compare_case("replays_r1", 1'b0, -1, 1'b1);
             "replays_r0": compare_case("replays_r0", 1'b0, -1, 1'b0);
+            "running": compare_case("running", 1'b0, -1, 1'b0);
             "reset_each": test_reset_each();
             "reset_min": test_reset_min();
             "reset_fe_sweep": test_reset_fe_sweep();

@@ -117,23 +117,120 @@ def noise_ref(fe):
     return int(round(4096 * 5 * mean_square))
 
 
-def assistance(satellites):
+def data_word(satellite):
+    return sum(int(b) << n for n, b in enumerate(satellite["data"]))
+
+
+def assistance(satellites, skip_handover=()):
     beats = [(1, packets.sync_beats()[0])]
 
     def add(words):
         beats.extend((int(n == len(words) - 1), w) for n, w in enumerate(words))
 
     for k, satellite in enumerate(satellites):
+        if k in skip_handover:
+            add(packets.los_beats(k, 0, *satellite["los"]))
+            add(packets.databits_beats(k, 0, data_word(satellite), (satellite["bit_index"] - 1) & 0xFF))
+            if k % 4 == 0:
+                add(packets.rates_beats(k, 0, satellite["carr_base"], satellite["code_base"]))
+            continue
         g1, g2 = cacode.registers_at(satellite["chip"])
         chip_prev = int(cacode.sequence(satellite["prn"])[(satellite["chip"] - 1) % 1023])
         add(packets.handover_beats(k, 0, satellite["carr_base"], satellite["code_base"], 0,
                                    satellite["code_frac"], 0, g1, g2, satellite["chip"], chip_prev,
                                    satellite["prn"], satellite["epoch"], satellite["bit_index"]))
         add(packets.los_beats(k, 0, *satellite["los"]))
-        bits = sum(int(b) << n for n, b in enumerate(satellite["data"]))
-        add(packets.databits_beats(k, 0, bits, (satellite["bit_index"] - 1) & 0xFF))
+        add(packets.databits_beats(k, 0, data_word(satellite), (satellite["bit_index"] - 1) & 0xFF))
         if k % 4 == 0:
             add(packets.rates_beats(k, 0, satellite["carr_base"], satellite["code_base"]))
+    return [(tlast << 64) | tdata for tlast, tdata in beats]
+
+
+def running_sky(satellites, truth):
+    """The sky with RUNNING_CHANNEL replaced, and the state S it is handed over with.
+
+    At the start of block RUNNING_BLOCK the replica sits on chip 0 with a code
+    fraction just below the code rate, so a code period starts at sample 0.
+    The code rate is above the nominal chip rate, so the next period starts at
+    sample 4,095 of the same block. That period is the first of data bit
+    RUNNING_BIT + 1, whose bit differs from the one before. The satellite's
+    signal follows the same replica, so the channel is strong.
+    """
+    satellites = [dict(s) for s in satellites]
+    satellite = satellites[RUNNING_CHANNEL]
+    carr_base = int(round(RUNNING_DOPPLER / SAMPLE_RATE * 2 ** 32))
+    code_base = int(round((CHIP_RATE + RUNNING_DOPPLER / 1540) / SAMPLE_RATE * 2 ** 32))
+    block_samples = 4096 * RUNNING_BLOCK
+    # A fraction of 1/1024 chip below the rate; a second period in the block
+    # needs less than the code rate's excess over 1023 chips a block.
+    code_frac = code_base - (1 << 22)
+    assert 0 < (1 << 22) < 4096 * code_base - (1023 << 32)
+    replica = (RUNNING_BIT * 20 + 19) * 1023 + code_frac / 2 ** 32
+    t_block = np.array([block_samples / SAMPLE_RATE])
+    start = (replica - block_samples * code_base / 2 ** 32
+             + range_error(truth, satellite["los"], t_block)[0] / CHIP_LENGTH)
+    periods = int(start // 1023)
+    chip = int(start - periods * 1023)
+    data = np.array(satellite["data"])
+    first = RUNNING_BIT - (periods // 20 - 1)
+    assert 0 <= first < len(data) - 1
+    data[first], data[first + 1] = 0, 1
+    satellite.update({
+        "cn0": 48.0,
+        "carr_base": carr_base,
+        "code_base": code_base,
+        "chip": chip,
+        "code_frac": int((start - periods * 1023 - chip) * 2 ** 32),
+        "epoch": periods % 20,
+        "bit_index": periods // 20,
+        "data": data,
+    })
+    g1, g2 = cacode.registers_at(0)
+    chip_prev = int(cacode.sequence(satellite["prn"])[1022])
+    handover = packets.handover_beats(RUNNING_CHANNEL, RUNNING_BLOCK, carr_base, code_base, 0, code_frac, 0,
+                                      g1, g2, 0, chip_prev, satellite["prn"], 19, RUNNING_BIT)
+    return satellites, handover
+
+
+def signal_handover(satellite, truth, channel, block):
+    """A hand-over at the start of a block with the replica on the satellite's signal."""
+    t_block = np.array([4096 * block / SAMPLE_RATE])
+    phase = (satellite["bit_index"] * 20 + satellite["epoch"]) * 1023 + satellite["chip"] \
+        + satellite["code_frac"] / 2 ** 32 + satellite["code_base"] / 2 ** 32 * 4096 * block \
+        - range_error(truth, satellite["los"], t_block)[0] / CHIP_LENGTH
+    periods = int(phase // 1023)
+    chip = int(phase - periods * 1023)
+    code_frac = int((phase - periods * 1023 - chip) * 2 ** 32)
+    g1, g2 = cacode.registers_at(chip)
+    chip_prev = int(cacode.sequence(satellite["prn"])[(chip - 1) % 1023])
+    return packets.handover_beats(channel, block, satellite["carr_base"], satellite["code_base"], 0, code_frac, 0,
+                                  g1, g2, chip, chip_prev, satellite["prn"], periods % 20, (periods // 20) & 0xFF)
+
+
+def running_assistance(satellites, truth, handover):
+    """Block 0 packets as for the workload, less the hand-over of RUNNING_CHANNEL, then
+    the packets for later blocks in block order, which the bench sends after RUN.
+    RUNNING_CHANNEL is handed over for the first time while running, and the
+    channel of RUNNING_LATE a second time, in the middle of its coherent sums."""
+    late_channel, late_block = RUNNING_LATE
+    beats = [((beat >> 64) & 1, beat & ((1 << 64) - 1))
+             for beat in assistance(satellites, skip_handover=(RUNNING_CHANNEL,))]
+
+    def add(words):
+        beats.extend((int(n == len(words) - 1), w) for n, w in enumerate(words))
+
+    later = [(RUNNING_BLOCK, handover)]
+    channel, block = RUNNING_BITS
+    satellite = satellites[channel]
+    later.append((block, packets.databits_beats(channel, block, ~data_word(satellite) & 0xFFFFFFFF,
+                                                (satellite["bit_index"] - 1) & 0xFF)))
+    channel, block, carr_step, code_step = RUNNING_RATES
+    satellite = satellites[channel]
+    later.append((block, packets.rates_beats(channel, block, satellite["carr_base"] + carr_step,
+                                             satellite["code_base"] + code_step)))
+    later.append((late_block, signal_handover(satellites[late_channel], truth, late_channel, late_block)))
+    for _, words in sorted(later, key=lambda item: item[0]):
+        add(words)
     return [(tlast << 64) | tdata for tlast, tdata in beats]
 
 
@@ -159,6 +256,24 @@ CASES = [
     ("replays_r0", 4, 2, 0, "the workload signals with no replay"),
 ]
 
+# The running case: the workload sky with channel 5 replaced by a satellite
+# that is handed over while the engine runs, and assistance for later blocks.
+RUNNING = ("running", 9, 8, 0,
+           "hand-overs, data bits and rates applied while running; two code epochs "
+           "in one block at a data-bit edge; block numbers above 7")
+RUNNING_CHANNEL = 5
+RUNNING_BLOCK = 3
+# A channel of L = 2 handed over again while running, in the middle of an
+# interval, on the state of its signal
+RUNNING_LATE = (10, 7)
+RUNNING_BIT = 57
+RUNNING_DOPPLER = 3500.0
+RUNNING_SEED = SEED + 1
+# Later packets: data bits of channel 8 inverted from block 5, and channel 2's
+# rates moved from block 6.
+RUNNING_BITS = (8, 5)
+RUNNING_RATES = (2, 6, 0x1000, 0x10)
+
 
 def write_readme(folder, rows):
     lines = [
@@ -170,6 +285,10 @@ def write_readme(folder, rows):
         "of each file is the number of entries that follow, so the testbench memory for fe.hex",
         "must be at least 17 bits wide. The expected beats are those of the chains of blocks 0 to K.",
         "",
+        "assist.hex holds the packets for block 0 first and then those for later blocks in",
+        "block order. The packets for block 0 are sent before RUN, and the rest from the first",
+        "packet for a later block on are sent after RUN, where staging holds each until its block.",
+        "",
         ".. list-table::",
         "   :header-rows: 1",
         "",
@@ -180,10 +299,25 @@ def write_readme(folder, rows):
         "     - channels",
         "     - purpose",
     ]
-    for name, milliseconds, last, replays, purpose in rows:
+    for name, milliseconds, last, replays, channels, purpose in rows:
         lines += [f"   * - {name}", f"     - {milliseconds}", f"     - {last}", f"     - {replays}",
-                  "     - 0 to 11", f"     - {purpose}"]
+                  f"     - {channels}", f"     - {purpose}"]
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, fe, apb, assist, last, show_epochs):
+    beats, engine = run_case(fe, apb, assist, last)
+    expect = [(tlast << 64) | tdata for tlast, tdata in beats]
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "fe.hex", list(fe), 1)
+    write_hex(folder / "apb.hex", apb, 11)
+    write_hex(folder / "assist.hex", assist, 17)
+    write_hex(folder / "expect.hex", expect, 17)
+    print(f"{folder.name}: {len(fe)} port samples, {len(assist)} assistance beats, "
+          f"{len(expect) // 33} packets, NOISE_REF {apb[3] & 0xFFFFF}")
+    if show_epochs:
+        print_epochs(engine)
+    return engine
 
 
 def main():
@@ -201,22 +335,19 @@ def main():
 
     for name, milliseconds, last, replays, _ in CASES:
         fe = fe_all[:milliseconds * PORT_PER_BLOCK]
-        apb = apb_writes(replays, reference)
-        beats, engine = run_case(fe, apb, assist, last)
-        expect = [(tlast << 64) | tdata for tlast, tdata in beats]
+        write_case(args.out / name, fe, apb_writes(replays, reference), assist, last, args.epochs)
 
-        folder = args.out / name
-        folder.mkdir(parents=True, exist_ok=True)
-        write_hex(folder / "fe.hex", list(fe), 1)
-        write_hex(folder / "apb.hex", apb, 11)
-        write_hex(folder / "assist.hex", assist, 17)
-        write_hex(folder / "expect.hex", expect, 17)
-        print(f"{name}: {len(fe)} port samples, {len(assist)} assistance beats, "
-              f"{len(expect) // 33} packets, NOISE_REF {reference}")
-        if args.epochs:
-            print_epochs(engine)
+    # The running case draws its own noise, so the cases above stay as they were.
+    name, milliseconds, last, replays, _ = RUNNING
+    running, handover = running_sky(satellites, truth)
+    fe = front_end(running, truth, milliseconds, np.random.default_rng(RUNNING_SEED))
+    write_case(args.out / name, fe, apb_writes(replays, noise_ref(fe)),
+               running_assistance(running, truth, handover), last, args.epochs)
 
-    write_readme(args.out, CASES)
+    rows = [(n, ms, k, r, "0 to 11", p) for n, ms, k, r, p in CASES]
+    rows.append((name, milliseconds, last, replays,
+                 f"0 to 11, {RUNNING_CHANNEL} from block {RUNNING_BLOCK}", RUNNING[4]))
+    write_readme(args.out, rows)
     return 0
 
 
