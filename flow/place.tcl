@@ -94,9 +94,10 @@ foreach first $macros {
 puts "soft blockages round the SRAMs: $blockages"
 
 # Global placement
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
-global_placement -skip_io -timing_driven -density $place_density
+global_placement -skip_io -timing_driven -density $place_density -pad_right $cell_padding_sites
 
 # Scan chains, stitched by location
 proc clock_port {iterm} {
@@ -215,6 +216,7 @@ repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin -buffer_
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes -repair_tns 50 -max_utilization $setup_repair_utilization
 
 # Legal placement
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring

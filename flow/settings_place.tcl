@@ -3,7 +3,14 @@
 # channels between the tiers at each end, this far (um) in.
 set sram_gap_max 250.0
 set sram_mouth_depth 30.0
-set place_density 0.45
+# The scan netlist takes about 0.77 mm2 of the 4.5 mm2 that the macros leave
+# free (17%). At 0.45 the placer packed the logic round the north middle and
+# left the north-west and north-east quarters empty, and the detailed router
+# then failed on met1 and met2 there (run r06). At 0.32, with one site of
+# padding beside every cell for pin access, the logic spreads over about half
+# of the free area and timing repair and the tree still fit.
+set place_density 0.32
+set cell_padding_sites 1
 set signal_min_layer met1
 set signal_max_layer met4
 set clock_wire_layer met3
