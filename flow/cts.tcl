@@ -28,11 +28,13 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # Clock trees
 # No dummy loads, since the tree builder finds no physical master for them
 # here (CTS-0118).
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_tree_cluster_size \
     -sink_clustering_max_diameter $clock_tree_cluster_diameter \
+    -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
     -distance_between_buffers $clock_tree_buffer_distance -dont_use_dummy_load -apply_ndr none
 repair_clock_nets
 
@@ -53,6 +55,285 @@ foreach port {clk_core clk_fe pclk} {
     }
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repeaters in the macro gaps
+# The tree builder estimates its wires straight across the macros, while the
+# routes go round them through the gaps between macros, and a trunk wire with
+# such a detour took over 2 ns at ss (run r07). Every tree wire from a buffer
+# to a load on the other side of a macro gets a repeater at the end of the gap
+# beside that macro nearest to both, on the buffer's side, so that the wire
+# that the tree is timed with is the one that will be routed.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set gap_boxes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {[$box getDY] > [$box getDX]} { lappend gap_boxes $box }
+}
+proc crossed_macro {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        if {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] &&
+            max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]} { return $box }
+    }
+    return ""
+}
+set repeaters 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_tree_buffers} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set crossings {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        set box [crossed_macro $driver_x $driver_y $x $y]
+        if {$box ne ""} { dict lappend crossings $box [list $iterm $x] }
+    }
+    dict for {box loads} $crossings {
+        set load_x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] [llength $loads]]
+        set best ""
+        set best_length 1e18
+        foreach gap $gap_boxes {
+            if {[$gap yMin] > [$box yMin] || [$gap yMax] < [$box yMin] + 1} continue
+            set gap_x [expr {([$gap xMin] + [$gap xMax]) / 2}]
+            set length [expr {abs($gap_x - $driver_x) + abs($gap_x - $load_x)}]
+            if {$length < $best_length} {
+                set best_length $length
+                set best $gap
+            }
+        }
+        if {$best eq ""} continue
+        set gap_x [expr {([$best xMin] + [$best xMax]) / 2}]
+        set gap_y [expr {$driver_y > [$box yMax] ? [$best yMax] : [$best yMin]}]
+        set name [$inst getName]_gap$repeaters
+        set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+        $repeater setLocation $gap_x $gap_y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set repeater_net [odb::dbNet_create $block ${name}_net]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm X] connect $repeater_net
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $repeater_net
+        }
+        incr repeaters
+    }
+}
+global_connect
+estimate_parasitics -placement
+puts "clock repeaters in macro gaps: $repeaters"
+
+# Tree buffers split by load
+# A tree buffer that drives more than clock_buffer_cap_limit takes 0.7 to 0.9 ns
+# at ss and passes a slow edge down the tree. Such a buffer gets a twin at its
+# own place, and the loads are shared between the two by position, so each
+# stage keeps a sharp edge without adding a level. A root is split only while
+# its port drives less than clock_port_cap_limit (pF), since the twins load
+# the port's own driver.
+proc split_clock_buffer {inst} {
+    set block [ord::get_db_block]
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin$::split_round]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin$::split_round]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    return 1
+}
+for {set ::split_round 0} {$::split_round < 6} {incr ::split_round} {
+    set split 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_tree_buffers} continue
+        set net [[$inst findITerm X] getNet]
+        set input_net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} continue
+        if {[$input_net getBTerms] ne "" &&
+            [[get_nets [$input_net getName]] capacitance [sta::cmd_scene] max] * 1e12 > $clock_port_cap_limit} continue
+        set load [[get_nets [$net getName]] capacitance [sta::cmd_scene] max]
+        if {$load * 1e12 > $clock_buffer_cap_limit} { incr split [split_clock_buffer $inst] }
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts "clock buffer split round $::split_round: $split buffers"
+    if {$split == 0} break
+}
+
+# Clock gates onto earlier tree nets
+# The gates have a tree of their own, balanced by the tree builder against the
+# register tree before the split above, which makes the register tree faster
+# and leaves the gated registers late. Each gate whose registers arrive more
+# than clock_gate_tolerance (ns) after the ungated mean moves to a nearby
+# ungated tree net that brings them closest.
+proc tree_driver_ungated {net} {
+    while {[$net getBTerms] eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $::clock_tree_buffers} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+}
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::clock_tree_buffers} {
+            lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc pin_arrival_ss {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core ss]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {[tree_driver_ungated [[$inst findITerm CLK] getNet]]} { lappend gates $inst }
+}
+
+# Each gate moves once, and goes back if its registers end up further off.
+proc gate_lateness {gates} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+    set sink_latency {}
+    dict for {pin corners} $latencies { dict set sink_latency [sta::sta_to_db_pin $pin] [dict get $corners ss] }
+    set gated {}
+    set gate_mean {}
+    foreach gate $gates {
+        set total 0.0
+        set count 0
+        foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
+            if {![dict exists $sink_latency $iterm]} continue
+            set total [expr {$total + [dict get $sink_latency $iterm]}]
+            incr count
+            dict set gated $iterm 1
+        }
+        if {$count} { dict set gate_mean $gate [expr {$total / $count}] }
+    }
+    set total 0.0
+    set count 0
+    dict for {iterm latency} $sink_latency {
+        if {[dict exists $gated $iterm]} continue
+        set total [expr {$total + $latency}]
+        incr count
+    }
+    set ungated_mean [expr {$total / $count}]
+    return [dict map {gate mean} $gate_mean { expr {$mean - $ungated_mean} }]
+}
+
+set settled {}
+set last_moves {}
+for {set round 0} {$round <= $clock_gate_rounds} {incr round} {
+    set lateness [gate_lateness $gates]
+    set reverted 0
+    dict for {gate move} $last_moves {
+        lassign $move old_net old_late
+        if {abs([dict get $lateness $gate]) < abs($old_late)} continue
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        incr reverted
+    }
+    if {$round == $clock_gate_rounds} {
+        if {$reverted} { estimate_parasitics -placement }
+        puts "clock gates, last check: $reverted gates back"
+        break
+    }
+
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_tree_buffers} continue
+        if {![tree_driver_ungated $net]} continue
+        set points {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend points $x $y
+        }
+        lappend nets [list $net [pin_arrival_ss $driver] $points]
+    }
+
+    set last_moves {}
+    dict for {gate late} $lateness {
+        if {[dict exists $settled $gate] || abs($late) * 1e9 <= $clock_gate_tolerance} continue
+        set clock_pin [$gate findITerm CLK]
+        set target [expr {[pin_arrival_ss $clock_pin] - $late}]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        set best ""
+        set best_error [expr {abs($late)}]
+        foreach candidate $nets {
+            lassign $candidate net arrival points
+            if {$net eq [$clock_pin getNet]} continue
+            set distance 1e12
+            foreach {x y} $points { set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}] }
+            set distance [expr {$distance / double($dbu)}]
+            if {$distance > $clock_gate_radius} continue
+            set error [expr {abs($arrival + $distance * $sram_leaf_distance_cost * 1e-9 - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $net
+            }
+        }
+        if {$best eq ""} continue
+        dict set last_moves $gate [list [$clock_pin getNet] $late]
+        dict set settled $gate 1
+        $clock_pin disconnect
+        $clock_pin connect $best
+    }
+    estimate_parasitics -placement
+    puts "clock gates round $round: $reverted gates back, [dict size $last_moves] moved"
+}
+
+# Tree buffers left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_tree_buffers} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
 estimate_parasitics -placement
 
 # Register leaves of clk_core and the latency of their sinks
@@ -185,6 +466,7 @@ repair_timing -hold -hold_margin $hold_repair_margin -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent -max_utilization $setup_repair_utilization
 
 # Legal placement
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -5,9 +5,19 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 # Clock tree synthesis
 set clock_tree_buffers sky130_fd_sc_hd__clkbuf_16
 set clock_tree_root_buffer sky130_fd_sc_hd__clkbuf_16
+# Leaves of up to 40 sinks over 150 um. The clock gates get a tree of their
+# own, whose default clusters of four gates span up to 1.4 mm here. Buffers
+# that drive more than clock_buffer_cap_limit (pF) are split after the build.
 set clock_tree_cluster_size 40
 set clock_tree_cluster_diameter 150
+set clock_gate_cluster_size 10
+set clock_gate_cluster_diameter 300
 set clock_tree_buffer_distance 1000
+set clock_buffer_cap_limit 0.15
+set clock_port_cap_limit 0.08
+set clock_gate_tolerance 0.1
+set clock_gate_radius 300
+set clock_gate_rounds 3
 
 # Clock wires are routed on met3 and met4, and estimated as met3.
 set clock_min_layer met3
