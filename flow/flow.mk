@@ -95,11 +95,12 @@ flow-clean:
 FORCE:
 
 # Clock tree and routing
-.PHONY: cts grt route report-final
+.PHONY: cts grt route eco report-final
 
 cts: $(FLOW_BUILD)/cts/vdfll.odb
 grt: $(FLOW_BUILD)/grt/vdfll.odb
 route: $(FLOW_BUILD)/final/vdfll.gds
+eco: $(FLOW_BUILD)/eco/vdfll.odb
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 SRAM_GDS := $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
@@ -110,7 +111,7 @@ $(FLOW_BUILD)/cts/inputs.sha: flow/cts.tcl flow/libraries.tcl flow/settings.tcl 
 $(FLOW_BUILD)/cts/vdfll.odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_BUILD)/grt/inputs.sha: flow/global_route.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
+$(FLOW_BUILD)/grt/inputs.sha: flow/global_route.tcl flow/clock_figures.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
 		constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/vdfll.odb FORCE
 	$(input_hash)
 
@@ -124,6 +125,15 @@ $(FLOW_BUILD)/route/inputs.sha: flow/route.tcl flow/libraries.tcl flow/settings.
 $(FLOW_BUILD)/final/vdfll.odb: $(FLOW_BUILD)/route/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/final
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# ECO on the routed database: repair on the extracted wires and an
+# incremental route, written to eco/ beside the final database
+$(FLOW_BUILD)/eco/inputs.sha: flow/eco.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
+		constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/final/vdfll.odb FORCE
+	$(input_hash)
+
+$(FLOW_BUILD)/eco/vdfll.odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # The LEFs are named in full, since KLayout looks for them beside the DEF.
 $(FLOW_BUILD)/final/vdfll.gds: $(FLOW_BUILD)/final/vdfll.odb
@@ -142,26 +152,4 @@ report-final: $(FLOW_BUILD)/final/vdfll.odb
 	    cat $(FLOW_BUILD)/final/clock_$$corner.rpt 2>/dev/null || { tail -20 $(FLOW_BUILD)/final/report_final_$$corner.log; status=1; }; \
 	done; exit $$status
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at ss and ff, netlist, SDC, pin
-# file and skew schedule. Each timing model is written in a session of its own.
-.PHONY: handoff
-HANDOFF := $(FLOW_BUILD)/handoff
-handoff: $(HANDOFF)/vdfll_ss.lib $(HANDOFF)/vdfll_ff.lib $(HANDOFF)/vdfll.gds $(HANDOFF)/skew_schedule.txt
-
-$(HANDOFF)/vdfll_ss.lib: flow/handoff.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/final/vdfll.odb
-	@mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=ss $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_ss.log 2>&1 || { tail -20 $(HANDOFF)/handoff_ss.log; exit 1; }
-
-$(HANDOFF)/vdfll_ff.lib: flow/handoff.tcl flow/settings.tcl constraints/func.sdc $(FLOW_BUILD)/final/vdfll.odb
-	@mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=ff $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_ff.log 2>&1 || { tail -20 $(HANDOFF)/handoff_ff.log; exit 1; }
-
-$(HANDOFF)/vdfll.gds: $(FLOW_BUILD)/final/vdfll.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-# The clock report writes the schedule even when a figure misses its limit.
-$(HANDOFF)/skew_schedule.txt: $(FLOW_BUILD)/final/vdfll.odb
-	@mkdir -p $(HANDOFF)
-	-$(MAKE) --no-print-directory report-final
-	cp $(FLOW_BUILD)/final/skew_schedule.txt $@
+include flow/handoff.mk

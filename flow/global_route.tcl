@@ -39,6 +39,8 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 file delete -force $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out_dir/congestion.rpt \
@@ -109,21 +111,29 @@ if {[file exists $out_dir/congestion.rpt]} {
 }
 if {$overflow > 0} { error "global route overflows in $overflow places, see $out_dir/congestion.rpt" }
 
-# Timing repair on the global routes
-# Setup and hold are repaired at both corners with the wires that the router
-# has chosen, and the moved and new cells are routed again incrementally.
+# Repair on the global routes
+# Slew, capacitance, setup and hold are repaired at both corners with the
+# wires that the router has chosen, and the design is then routed again in
+# full. Repair inside an incremental route stopped twice in run r07, once with
+# a segmentation fault in repair_design and once with GRT-0229.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+    > $out_dir/setup_before_repair.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+    > $out_dir/hold_before_repair.rpt
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 repair_timing -setup -setup_margin $route_setup_repair_margin -max_passes $route_setup_repair_passes \
     -repair_tns 100 -max_utilization $route_repair_utilization
 repair_timing -hold -hold_margin $route_hold_repair_margin -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent -max_utilization $route_repair_utilization
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+global_route -congestion_iterations $global_route_iterations -congestion_report_file $out_dir/congestion_repair.rpt \
+    -allow_congestion
 if {[file exists $out_dir/congestion_repair.rpt] && [regexp {violation type:} [read [open $out_dir/congestion_repair.rpt]]]} {
     error "global route overflows after timing repair, see $out_dir/congestion_repair.rpt"
 }
@@ -131,9 +141,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Antenna repair
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+# Antenna repair by layer hops
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin -jumper_only
 check_placement -verbose
+
+# Clock figures on the global routes, before any detailed routing
+estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set corner ss
+set wires "global routes"
+source flow/clock_figures.tcl
 
 write_db $out_dir/$design.odb
 write_guides $out_dir/route.guide

@@ -5,10 +5,23 @@ set final_dir $build_dir/final
 read_db $build_dir/grt/$design.odb
 source flow/libraries.tcl
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Detailed route
-detailed_route -droute_end_iter $detailed_route_iterations -output_drc $out_dir/drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# Antenna repair on the detailed routes
+# The global route's layer hops leave some long nets over the ratio. Each
+# round puts diodes on what the routed wires still break and reroutes them.
+for {set round 1} {$round <= $antenna_repair_rounds} {incr round} {
+    set violations [check_antennas -report_file $out_dir/antenna_$round.rpt]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
+    check_placement -verbose
+    detailed_route -output_drc $out_dir/drc_antenna_$round.rpt -verbose 1
+}
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Filler cells

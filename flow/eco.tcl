@@ -1,0 +1,97 @@
+source flow/settings.tcl
+set out_dir $build_dir/eco
+
+read_db $build_dir/final/$design.odb
+source flow/libraries.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+
+# Parasitics of the routed wires
+# One set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 ss
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+foreach corner $corners { read_spef -corner $corner $out_dir/$design.spef }
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed parasitics
+remove_fillers
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin -buffer_gain $buffer_gain
+repair_timing -setup -setup_margin $eco_setup_repair_margin -max_passes $eco_setup_repair_passes \
+    -repair_tns 100 -max_utilization $route_repair_utilization
+repair_timing -hold -hold_margin $eco_hold_repair_margin -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent -max_utilization $route_repair_utilization
+
+# Legal places for new and resized cells only
+# Every cell that the repair left alone is locked while the detailed placer runs.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -right $cell_padding_sites
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are routed again.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# Antennas on the rerouted nets
+for {set round 1} {$round <= $antenna_repair_rounds} {incr round} {
+    set violations [check_antennas -report_file $out_dir/antenna_$round.rpt]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
+    check_placement -verbose
+    detailed_route -output_drc $out_dir/drc_antenna_$round.rpt -verbose 1
+}
+check_antennas -report_file $out_dir/antenna.rpt
+
+# Filler cells
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
