@@ -18,11 +18,12 @@ hierarchy -check -top $design
 setattr -set keep 1 t:sky130_sram_*
 
 # Generic synthesis per unit
-# State machines keep the RTL's encoding and every register stays its own
-# flop: recoding and merging equal registers leave registers that the RTL
-# check cannot pair, and merging undoes the RTL's fan-out copies.
+# State machines keep the RTL's encoding, case tables stay logic and every
+# register stays its own flop. Recoding, merging equal registers and taking a
+# register into a ROM's read port leave registers that the RTL check cannot
+# pair, and merging undoes the RTL's fan-out copies.
 synth -top $design -run :coarse
-yosys proc
+yosys proc -norom
 setattr -set keep 1 {t:$*dff*}
 set generic_options {-nofsm}
 if {$synth_booth} { lappend generic_options -booth }
