@@ -308,9 +308,14 @@ runs, and changed the specification or the RTL.
        driving four trunks across the die 0.87 ns. The tree builder's tree
        reaches 3.9 ns and 0.93 ns of skew.
      - serious
-     - None yet. The flow keeps the tree builder's tree, with the SRAM clock
-       pins on register leaves, and the insertion and skew limits stay open.
-     - run r05 (trials), make report-final on run r06
+     - Partly. The clock gates use the drive-4 cell. The flow keeps the tree
+       builder's tree with the SRAM clock pins on register leaves, splits
+       every tree buffer over 0.15 pF, clusters the gates' own tree and puts
+       repeaters in the macro gaps on trunks drawn across a macro. Timed on
+       those routes the tree still reaches 4.4 to 5.0 ns, so the insertion
+       and skew limits stay open until a trunk is designed from the
+       floorplan.
+     - run r05 (trials), make report-final on run r06, tree study of run r07
    * - D9
      - The plan leaves the gaps beside the macros to the placer, and every
        wire between the north band and the channels between the tiers must
@@ -318,5 +323,7 @@ runs, and changed the specification or the RTL.
        over the upper-tier macros.
      - serious
      - Soft blockages keep cells out of every gap beside a macro, routing is
-       closed over each macro, and clock nets take the default width.
-     - global route with no overflow, run r06
+       closed over each macro, and clock nets take the default width. With
+       the placement spread to a density of 0.32 the gaps still overflowed at
+       adjustments of 0.6 and 0.45, and route at 0.45, 0.35, 0.1 and 0.1.
+     - global route with no overflow, runs r06 and r07

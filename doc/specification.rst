@@ -824,7 +824,9 @@ RTL freeze
 The RTL is frozen, with ``LANES`` = 2, at the synthesis of run r06 (55,814
 cells before scan, 12,691 scan flops), and with it the outline above. From
 here on an RTL change needs a reason from a report, a review finding or a
-failing test, and that reason is written in its commit. The outline stands as
+failing test, and that reason is written in its commit. Since the freeze the
+clock gates use the drive-4 cell (review finding D8), and synthesis keeps
+every register of the RTL, which gives 13,050 scan flops. The outline stands as
 goals in the sign-off configuration.
 
 Clocking
@@ -835,7 +837,10 @@ the north band with drops down the channels between the macro groups, and
 clock gates only at the last level. A tree of that shape came out slower than
 the tree builder's (review finding D8), so the flow builds clk_core with the
 tree builder from clusters of up to 40 registers, with each clock gate's own
-small tree below it and none on the ring and dump wrappers' registers. The SRAM clock pins form one group scheduled at 0 ns against the
+small tree below it and none on the ring and dump wrappers' registers. The flow
+then puts repeaters in the macro gaps on every tree wire that the builder drew
+across a macro, splits every tree buffer that drives more than 0.15 pF, and
+moves clock gates whose registers arrive late onto earlier tree nets. The SRAM clock pins form one group scheduled at 0 ns against the
 mean arrival of the unscheduled clk_core flops. Every further scheduled group is
 listed with its reason, target and achieved offset in the skew schedule. clk_fe
 and pclk are small trees near their logic.

@@ -61,9 +61,10 @@ estimate_parasitics -placement
 # The tree builder estimates its wires straight across the macros, while the
 # routes go round them through the gaps between macros, and a trunk wire with
 # such a detour took over 2 ns at ss (run r07). Every tree wire from a buffer
-# to a load on the other side of a macro gets a repeater at the end of the gap
-# beside that macro nearest to both, on the buffer's side, so that the wire
-# that the tree is timed with is the one that will be routed.
+# to a load whose straight line crosses a macro gets a repeater at the end of
+# the gap beside the first macro that it crosses, nearest to both ends and on
+# the buffer's side, so that the wire that the tree is timed with is the one
+# that will be routed.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -75,11 +76,28 @@ foreach blockage [$block getBlockages] {
     if {[$box getDY] > [$box getDX]} { lappend gap_boxes $box }
 }
 proc crossed_macro {x0 y0 x1 y1} {
+    set first ""
+    set first_entry 2.0
     foreach box $::macro_boxes {
-        if {min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax] &&
-            max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]} { return $box }
+        set low 0.0
+        set high 1.0
+        foreach {delta start box_low box_high} [list [expr {$x1 - $x0}] $x0 [$box xMin] [$box xMax] \
+                                                     [expr {$y1 - $y0}] $y0 [$box yMin] [$box yMax]] {
+            if {$delta == 0} {
+                if {$start <= $box_low || $start >= $box_high} { set high -1.0 }
+                continue
+            }
+            set t0 [expr {double($box_low - $start) / $delta}]
+            set t1 [expr {double($box_high - $start) / $delta}]
+            set low [expr {max($low, min($t0, $t1))}]
+            set high [expr {min($high, max($t0, $t1))}]
+        }
+        if {$low < $high && $low < $first_entry} {
+            set first $box
+            set first_entry $low
+        }
     }
-    return ""
+    return $first
 }
 set repeaters 0
 foreach inst [$block getInsts] {

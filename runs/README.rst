@@ -81,3 +81,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - 18,979 router violations
      - 0.88 (global route)
+   * - ``r07-spread-placement``
+     - 4e3e85b synthesis, c260e1f flow
+     - global route (tree variants)
+     - 56,531
+     - -1.79 (global route, tree C)
+     - -124.9
+     - -1.53 before hold repair
+     - 0
+     - not run
+     - see record
