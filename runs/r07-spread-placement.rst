@@ -201,6 +201,23 @@ them. What is left is the clock: the worst path launches 1.8 ns late through
 a detoured trunk. Hold repair then faced 789 endpoints, the worst -1.53 ns at
 ``cov3.macro/addr1[0]``, whose clock comes through a detoured trunk too.
 
+The stage's clock figures on the final global routes of tree C, from
+``clock_figures.tcl`` (``grt/clock_ss.rpt``)::
+
+    clk_core at ss with OCV, global routes, 12422 unscheduled registers
+    nominal arrival 3.127 ns
+    clk_core insertion delay    5.627 ns  limit <=  3.500  FAIL
+    clk_core skew               2.908 ns  limit <=  0.700  FAIL
+    arrival off schedule        0.788 ns  limit <=  0.250  FAIL
+    hold buffer area            1.976 %   limit <  8.000  PASS
+    SRAM read setup slack       1.224 ns  limit >=  2.000  FAIL
+    SRAM read data hold        -2.416 ns  limit >=  0.200  FAIL
+
+Against run r06 after detailed routing (4.196 ns, 1.673 ns, read data hold
++0.424 ns), tree C on its global routes is worse on every clock figure. The
+read data hold miss (``cov0.macro/clk1`` to ``matrix.rdata_q[16]``) is the
+detour again: the SRAM's leaf arrives early and the read register's late.
+
 Layer hops for antennas found 2,114 violations on the global routes of tree C
 and inserted no jumper, so every antenna fix is left to diodes on the
 detailed routes.

@@ -33,8 +33,8 @@ tree still misses by far (see Status).
 | clk_core skew, unscheduled flops | at most 0.7 ns | 1.673 ns | make report-final, run r06 |
 | scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns, pins from -0.208 to +0.517 ns | make report-final, run r06 |
 | hold buffers | under 8% of standard-cell area | 1.23% | make report-final, run r06 |
-| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 3.245 ns (estimate, typical-only SRAM view) | make report-final, run r06 |
-| SRAM read data hold | 0.2 ns | 0.424 ns at ss, 0.724 ns at ff | make report-final, run r06 |
+| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 3.245 ns (estimate, typical-only SRAM view); 1.224 ns on the global routes of run r07 (tree C) | make report-final, run r06 |
+| SRAM read data hold | 0.2 ns | 0.424 ns at ss, 0.724 ns at ff; -2.416 ns on the global routes of run r07 (tree C), behind detoured clock trunks | make report-final, run r06 |
 | static IR drop (B4) | at most 3% per rail | VPWR 0.04% (0.70 mV), VGND 0.04% (0.71 mV) at tt and 123.1 mW, fed along every met5 strap, so optimistic; from run r07 on the grid is fed only at the strap ends, not yet analysed (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off, run r06 |
 | scan | eight chains, shift and L8 exit | 12,691 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh, run r06 |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
