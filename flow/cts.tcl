@@ -1,74 +1,81 @@
 source flow/settings.tcl
 set out_dir $build_dir/cts
 
-read_db $build_dir/place/$design.odb
+# The tree builder runs a second time in a session of its own, since its
+# second call in one session stops on its own characterization (CTS-0065).
+read_db $out_dir/trunks.odb
 source flow/libraries.tcl
 read_sdc constraints/flow.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers. We take their clock pins off the net here and hang
-# them on register leaves once the tree is built.
+# SRAM clock pins, still off the tree
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set clock_net [[$inst findITerm clk0] getNet]
     foreach pin {clk0 clk1} {
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $clock_net} continue
-        lappend sram_pins $iterm
-        $iterm disconnect
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { lappend sram_pins $iterm }
     }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
-
-# Clock trees
-# No dummy loads, since the tree builder finds no physical master for them
-# here (CTS-0118).
-set_placement_padding -global -right $cell_padding_sites
-set_placement_padding -masters $tie_cell -left 1 -right 1
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_tree_cluster_size \
-    -sink_clustering_max_diameter $clock_tree_cluster_diameter \
-    -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
-    -distance_between_buffers $clock_tree_buffer_distance -dont_use_dummy_load -apply_ndr none
-repair_clock_nets
-
-# Root buffers beside the clock ports
-# The tree builder puts the roots near the sinks' centre, which leaves the port
-# driving a millimetre of wire with the SDC's buf_4. We move them to the pin.
-foreach port {clk_core clk_fe pclk} {
-    set bterm [$block findBTerm $port]
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set margin [expr {int(4 * $row_height * $dbu)}]
-    set x [expr {max([$core xMin] + $margin, min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax] - 10 * $margin))}]
-    set y [expr {max([$core yMin] + $margin, min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - $margin))}]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        $inst setLocation $x $y
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Repeaters in the macro gaps
-# The tree builder estimates its wires straight across the macros, while the
-# routes go round them through the gaps between macros, and a trunk wire with
-# such a detour took over 2 ns at ss (run r07). Every tree wire from a buffer
-# to a load whose straight line crosses a macro gets a repeater at the end of
-# the gap beside the first macro that it crosses, nearest to both ends and on
-# the buffer's side, so that the wire that the tree is timed with is the one
-# that will be routed.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
+
+# Groups and their trunks, by name
+set core_net [[$block findBTerm clk_core] getNet]
+set groups {}
+set trunk_heads {}
+set tap_nets {}
+for {set index 0} {[$block findNet clk_core_trunk${index}_tap_net] ne "NULL"} {incr index} {
+    set net [$block findNet clk_core_trunk${index}_tap_net]
+    dict set groups $index [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    dict set trunk_heads $index [$block findInst clk_core_trunk${index}_0]
+    lappend tap_nets [$net getName]
+}
+
+set_placement_padding -global -right $cell_padding_sites
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Trees below the trunks, one for each group
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_tree_buffers -root_buf $clock_tree_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_tree_cluster_size \
+    -sink_clustering_max_diameter $clock_tree_cluster_diameter \
+    -distance_between_buffers $clock_tree_buffer_distance -dont_use_dummy_load -apply_ndr none
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree buffers, found from the clock ports through buffers
+proc tree_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets {}
+    foreach port {clk_core clk_fe pclk} { lappend nets [[$block findBTerm $port] getNet] }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend found $inst
+            lappend nets [$output getNet]
+        }
+    }
+    return $found
+}
+
+# Repeaters in the macro gaps
+# Any tree wire from a buffer to a load whose straight line still crosses a
+# macro gets a repeater at the end of the gap beside the first macro that it
+# crosses, nearest to both ends and on the buffer's side, so that the wire that
+# the tree is timed with is the one that will be routed.
 set gap_boxes {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
@@ -100,8 +107,7 @@ proc crossed_macro {x0 y0 x1 y1} {
     return $first
 }
 set repeaters 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_tree_buffers} continue
+foreach inst [tree_buffers] {
     set output [$inst findITerm X]
     set net [$output getNet]
     if {$net eq "NULL"} continue
@@ -191,8 +197,7 @@ proc split_clock_buffer {inst} {
 }
 for {set ::split_round 0} {$::split_round < 6} {incr ::split_round} {
     set split 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $clock_tree_buffers} continue
+    foreach inst [tree_buffers] {
         set net [[$inst findITerm X] getNet]
         set input_net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} continue
@@ -354,6 +359,103 @@ while {$removed} {
 }
 estimate_parasitics -placement
 
+# Groups against the north band
+# Every group's registers should arrive with those of the north band. A group
+# that arrives early gets buffers behind the head of its trunk, and when a
+# group arrives late the north band's tree gets them at its root instead. The
+# target is the latest mean of the first round, and the delay of one such
+# buffer is measured after each round.
+proc register_latencies {} {
+    set result {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+        dict set result [sta::sta_to_db_pin $pin] [dict get $corners ss]
+    }
+    return $result
+}
+proc insert_pad {iterms location name} {
+    set block [ord::get_db_block]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect [[lindex $iterms 0] getNet]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    [$pad findITerm X] connect $pad_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+}
+set north_roots {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ni [dict values $trunk_heads]} { lappend north_roots $inst }
+}
+set pad_delay [expr {$clock_pad_delay * 1e-9}]
+set pads 0
+set last_means {}
+set last_added {}
+for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
+    set latencies [register_latencies]
+    set means {}
+    set grouped {}
+    dict for {key sinks} $groups {
+        set total 0.0
+        set count 0
+        foreach iterm $sinks {
+            if {![dict exists $latencies $iterm]} continue
+            set total [expr {$total + [dict get $latencies $iterm]}]
+            incr count
+            dict set grouped $iterm 1
+        }
+        dict set means $key [expr {$total / $count}]
+    }
+    set total 0.0
+    set count 0
+    dict for {iterm latency} $latencies {
+        if {[dict exists $grouped $iterm]} continue
+        set total [expr {$total + $latency}]
+        incr count
+    }
+    dict set means north [expr {$total / $count}]
+    puts "clock balance round $round: [join [lmap {key mean} $means { format "%s %.3f" $key [expr {$mean * 1e9}] }] {, }] ns"
+
+    # Measured delay of one pad
+    set gain 0.0
+    set padded 0
+    dict for {key count} $last_added {
+        set gain [expr {$gain + [dict get $means $key] - [dict get $last_means $key]}]
+        incr padded $count
+    }
+    if {$padded} { set pad_delay [expr {max(0.05e-9, $gain / $padded)}] }
+    if {$round == $clock_balance_rounds} break
+
+    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    set last_means $means
+    set last_added {}
+    dict for {key mean} $means {
+        set count [expr {int(round(($target - $mean) / $pad_delay))}]
+        if {$count <= 0} continue
+        dict set last_added $key $count
+        for {set index 0} {$index < $count} {incr index} {
+            if {$key eq "north"} {
+                foreach root $north_roots {
+                    insert_pad [list [$root findITerm A]] [$root getLocation] clk_core_pad${pads}_[$root getName]
+                }
+            } else {
+                set head [dict get $trunk_heads $key]
+                set loads [lmap iterm [[[$head findITerm X] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+                insert_pad $loads [$head getLocation] clk_core_pad$pads
+            }
+            incr pads
+        }
+    }
+    if {[dict size $last_added] == 0} break
+    estimate_parasitics -placement
+}
+global_connect
+puts "clock balance pads: $pads"
+
 # Register leaves of clk_core and the latency of their sinks
 # A leaf below a clock gate would gate the SRAM too, so only leaves that reach
 # the port through buffers alone are taken.
@@ -469,6 +571,8 @@ for {set round 0} {$round < 3} {incr round} {
     if {$moved == 0} break
     estimate_parasitics -placement
 }
+
+write_db $out_dir/tree.odb
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

@@ -104,12 +104,12 @@ eco: $(FLOW_BUILD)/eco/vdfll.odb
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 SRAM_GDS := $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
-$(FLOW_BUILD)/cts/inputs.sha: flow/cts.tcl flow/libraries.tcl flow/settings.tcl flow/settings_place.tcl flow/settings_cts.tcl constraints/func.sdc constraints/flow.sdc \
+$(FLOW_BUILD)/cts/inputs.sha: flow/cts_trunks.tcl flow/cts.tcl flow/libraries.tcl flow/settings.tcl flow/settings_place.tcl flow/settings_cts.tcl constraints/func.sdc constraints/flow.sdc \
 		$(FLOW_BUILD)/place/vdfll.odb FORCE
 	$(input_hash)
 
 $(FLOW_BUILD)/cts/vdfll.odb: $(FLOW_BUILD)/cts/inputs.sha
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,{ $(OPENROAD) flow/cts_trunks.tcl && $(OPENROAD) flow/cts.tcl; })
 
 $(FLOW_BUILD)/grt/inputs.sha: flow/global_route.tcl flow/clock_figures.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
 		constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/cts/vdfll.odb FORCE

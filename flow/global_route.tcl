@@ -119,6 +119,19 @@ if {$overflow > 0} { error "global route overflows in $overflow places, see $out
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Clock nets by routed load, the first sign of a detour
+set clock_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    lappend clock_loads [list [$net getName] [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e12}]]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $clock_loads] 0 9] {
+    puts [format "clock net %-50s %.3f pF" {*}$item]
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
     > $out_dir/setup_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \

@@ -43,3 +43,13 @@ set schedule_error_limit 0.25
 set hold_buffer_area_limit 8.0
 set sram_read_slack_limit 2.0
 set sram_read_hold_limit 0.2
+
+# Trunks to the registers between and below the macro tiers. A register is
+# under a tier when a macro of it lies within clock_field_reach (um) of it.
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_spacing 1200
+set clock_trunk_margin 20
+set clock_field_reach 215
+set clock_pad_delay 0.19
+set clock_balance_rounds 3
+set clock_group_size 400
