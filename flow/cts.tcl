@@ -32,7 +32,9 @@ set tap_nets {}
 for {set index 0} {[$block findNet clk_core_trunk${index}_tap_net] ne "NULL"} {incr index} {
     set net [$block findNet clk_core_trunk${index}_tap_net]
     dict set groups $index [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    dict set trunk_heads $index [$block findInst clk_core_trunk${index}_0]
+    set head [$block findInst clk_core_trunk${index}_0]
+    if {$head eq "NULL"} { set head [$block findInst clk_core_trunk${index}_tap] }
+    dict set trunk_heads $index $head
     lappend tap_nets [$net getName]
 }
 
@@ -362,8 +364,8 @@ estimate_parasitics -placement
 # Groups against the north band
 # Every group's registers should arrive with those of the north band. A group
 # that arrives early gets buffers behind the head of its trunk, and when a
-# group arrives late the north band's tree gets them at its root instead. The
-# target is the latest mean of the first round, and the delay of one such
+# group arrives late the north band's trees get them at their roots instead.
+# The target is the latest mean of the first round, and the delay of one such
 # buffer is measured after each round.
 proc register_latencies {} {
     set result {}
@@ -386,10 +388,30 @@ proc insert_pad {iterms location name} {
         $iterm connect $pad_net
     }
 }
+# The north band's register tree and gate tree have roots of their own on
+# the port, and each is balanced on its own, since the gated registers sit
+# two stages further down.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [regexp {clkbuf|sdlclkp} [[$inst getMaster] getName]]} {
+            lappend found {*}[registers_below [$output getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
 set north_roots {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst ni [dict values $trunk_heads]} { lappend north_roots $inst }
+    if {[string match clk_core_stem* [$inst getName]] || [$iterm isOutputSignal]} continue
+    dict set north_roots [$inst getName] $inst
+    dict set groups [$inst getName] [registers_below [[$inst findITerm X] getNet]]
 }
 set pad_delay [expr {$clock_pad_delay * 1e-9}]
 set pads 0
@@ -408,16 +430,8 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
             incr count
             dict set grouped $iterm 1
         }
-        dict set means $key [expr {$total / $count}]
+        if {$count} { dict set means $key [expr {$total / $count}] }
     }
-    set total 0.0
-    set count 0
-    dict for {iterm latency} $latencies {
-        if {[dict exists $grouped $iterm]} continue
-        set total [expr {$total + $latency}]
-        incr count
-    }
-    dict set means north [expr {$total / $count}]
     puts "clock balance round $round: [join [lmap {key mean} $means { format "%s %.3f" $key [expr {$mean * 1e9}] }] {, }] ns"
 
     # Measured delay of one pad
@@ -438,10 +452,9 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
         if {$count <= 0} continue
         dict set last_added $key $count
         for {set index 0} {$index < $count} {incr index} {
-            if {$key eq "north"} {
-                foreach root $north_roots {
-                    insert_pad [list [$root findITerm A]] [$root getLocation] clk_core_pad${pads}_[$root getName]
-                }
+            if {[dict exists $north_roots $key]} {
+                set root [dict get $north_roots $key]
+                insert_pad [list [$root findITerm A]] [$root getLocation] clk_core_pad${pads}_[$root getName]
             } else {
                 set head [dict get $trunk_heads $key]
                 set loads [lmap iterm [[[$head findITerm X] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]

@@ -50,17 +50,25 @@ set band_y 0
 foreach box $upper_boxes { set band_y [expr {max($band_y, [$box yMax])}] }
 set band_y [expr {$band_y + int($clock_trunk_margin * $dbu)}]
 
-# Drops: the gaps between two upper-tier macros side by side
+# Drops: the gaps between two upper-tier macros side by side and of the same
+# height. The step between dump1 and cov2 is left out, because the wires from
+# the north band to the MAC lanes fill its vertical tracks, and on the
+# global routes of run r08 the global router sent every trunk through it the
+# long way round.
 set drops {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     set box [$blockage getBBox]
-    set sides 0
+    set sides {}
     foreach upper $upper_boxes {
         if {[$upper yMin] >= [$box yMax] || [$upper yMax] <= [$box yMin]} continue
-        if {abs([$upper xMax] - [$box xMin]) <= $dbu || abs([$upper xMin] - [$box xMax]) <= $dbu} { incr sides }
+        if {abs([$upper xMax] - [$box xMin]) <= $dbu || abs([$upper xMin] - [$box xMax]) <= $dbu} {
+            lappend sides [list [$upper yMin] [$upper yMax]]
+        }
     }
-    if {$sides == 2} { lappend drops [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]] }
+    if {[llength $sides] == 2 && [lindex $sides 0] eq [lindex $sides 1]} {
+        lappend drops [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+    }
 }
 set drops [lsort -unique -integer -index 0 $drops]
 puts "clock drops at x = [lmap drop $drops { expr {[lindex $drop 0] / $dbu} }] um"
@@ -142,10 +150,11 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[[$block getCoreArea] yMax] - int(8 * $row_height * $dbu)}]
 
 # Trunks
-# Each group's trunk runs from below the port down to the band above the
-# upper tier, along it to its drop, down the gap to the group's mean height
-# and along the channel to the group's centre, with a buffer every
-# clock_trunk_spacing. Its last buffer drives the group's tree.
+# Each drop has one stem, which runs from below the port down to the band
+# above the upper tier, along it to the drop and down the gap into the
+# channel, so that one clock wire passes each gap. Each group's branch goes on
+# from the stem's end to its own height and along the channel to its tap,
+# whose net gets the group's tree.
 proc trunk_buffer {name x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
@@ -176,42 +185,13 @@ proc path_point {vertices distance} {
     }
     return [lrange [lindex $vertices end] 1 2]
 }
-set spacing [expr {$clock_trunk_spacing * $dbu}]
-set tap_nets {}
-set trunk_heads {}
-set group_index 0
-dict for {key sinks} $groups {
-    lassign $key drop level part
-    lassign [lindex $drops $drop] drop_x drop_top
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {$sum_x / [llength $sinks]}]
-    set centre_y [expr {$sum_y / [llength $sinks]}]
 
-    # The tap goes to the register nearest the centre, since the centre
-    # itself can lie on a macro.
-    set nearest 1e18
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set tap_x $x
-            set tap_y $y
-        }
-    }
-    set centre_x $tap_x
-    set centre_y $tap_y
-    set path [list $root_x $root_y $root_x $band_y $drop_x $band_y $drop_x $centre_y $centre_x $centre_y]
-
-    # Buffers along the path, each as far from the last as the spacing
-    # allows while the box between the two holds no macro, so that neither
-    # way round a corner crosses one
+# Buffers along a path of x y pairs, each as far from the last as the
+# spacing allows while the box between the two holds no macro, so that
+# neither way round a corner crosses one. The path's first point already has
+# its driver, and its last point gets a buffer too.
+proc lay_trunk {path name net} {
+    set spacing [expr {$::clock_trunk_spacing * $::dbu}]
     set vertices {}
     set travelled 0.0
     foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
@@ -219,7 +199,7 @@ dict for {key sinks} $groups {
         lappend vertices [list $travelled $x0 $y0]
         set travelled [expr {$travelled + hypot($x1 - $x0, $y1 - $y0)}]
     }
-    lappend vertices [list $travelled $centre_x $centre_y]
+    lappend vertices [list $travelled {*}[lrange $path end-1 end]]
     set points [list [lindex $vertices 0]]
     while {[lindex $points end 0] < $travelled} {
         lassign [lindex $points end] reached x0 y0
@@ -234,23 +214,73 @@ dict for {key sinks} $groups {
         }
         lappend points $candidate
     }
-
-    set net $core_net
-    set name clk_core_trunk$group_index
-    set count 0
-    foreach point [lrange $points 0 end-1] {
+    set insts {}
+    foreach point [lrange $points 1 end] {
         lassign $point distance x y
-        set inst [trunk_buffer ${name}_$count $x $y $net]
-        if {$count == 0} { dict set trunk_heads $key $inst }
+        set inst [trunk_buffer ${name}_[llength $insts] $x $y $net]
         set net [[$inst findITerm X] getNet]
-        incr count
+        lappend insts $inst
     }
-    set inst [trunk_buffer ${name}_tap $centre_x $centre_y $net]
-    set net [[$inst findITerm X] getNet]
-    foreach iterm $sinks { $iterm connect $net }
-    lappend tap_nets [$net getName]
-    puts "clock trunk $group_index: [expr {$count + 1}] buffers over [format %.0f [expr {$travelled / $dbu}]] um to [llength $sinks] registers"
-    incr group_index
+    return $insts
+}
+
+# Group centres. The tap goes to the register nearest the centre, since the
+# centre itself can lie on a macro.
+set taps {}
+dict for {key sinks} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    set nearest 1e18
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            dict set taps $key [list $x $y]
+        }
+    }
+}
+
+# The stem of each drop ends at the highest of its groups' taps. Its first
+# buffer sits below the port.
+set trunk_heads {}
+set tap_nets {}
+set group_index 0
+for {set drop 0} {$drop < [llength $drops]} {incr drop} {
+    lassign [lindex $drops $drop] drop_x drop_top
+    set keys [lmap key [dict keys $groups] { if {[lindex $key 0] != $drop} continue; set key }]
+    if {[llength $keys] == 0} continue
+    set stem_y [tcl::mathfunc::max {*}[lmap key $keys { lindex [dict get $taps $key] 1 }]]
+    set stem [trunk_buffer clk_core_stem${drop}_head $root_x $root_y $core_net]
+    set stem [concat [list $stem] [lay_trunk [list $root_x $root_y $root_x $band_y $drop_x $band_y $drop_x $stem_y] \
+        clk_core_stem$drop [[$stem findITerm X] getNet]]]
+    puts "clock stem $drop: [llength $stem] buffers to x [expr {$drop_x / $dbu}] um"
+    set stem_net [[[lindex $stem end] findITerm X] getNet]
+
+    foreach key $keys {
+        lassign [dict get $taps $key] tap_x tap_y
+        set name clk_core_trunk$group_index
+        set branch [lay_trunk [list $drop_x $stem_y $drop_x $tap_y $tap_x $tap_y] $name $stem_net]
+        if {[llength $branch] == 0} {
+            set branch [list [trunk_buffer ${name}_0 $drop_x $stem_y $stem_net]]
+        }
+        set tap [lindex $branch end]
+        $tap rename ${name}_tap
+        set net [[$tap findITerm X] getNet]
+        $net rename ${name}_tap_net
+        foreach iterm [dict get $groups $key] { $iterm connect $net }
+        lappend tap_nets [$net getName]
+        dict set trunk_heads $key [lindex $branch 0]
+        puts "clock branch $group_index: [llength $branch] buffers to [llength [dict get $groups $key]] registers"
+        incr group_index
+    }
 }
 
 write_db $out_dir/trunks.odb
