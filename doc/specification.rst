@@ -834,13 +834,24 @@ Clocking
 
 clk_core enters at the middle of the north edge. The plan was a spine along
 the north band with drops down the channels between the macro groups, and
-clock gates only at the last level. A tree of that shape came out slower than
-the tree builder's (review finding D8), so the flow builds clk_core with the
-tree builder from clusters of up to 40 registers, with each clock gate's own
-small tree below it and none on the ring and dump wrappers' registers. The flow
-then puts repeaters in the macro gaps on every tree wire that the builder drew
-across a macro, splits every tree buffer that drives more than 0.15 pF, and
-moves clock gates whose registers arrive late onto earlier tree nets. The SRAM clock pins form one group scheduled at 0 ns against the
+clock gates only at the last level. The tree builder alone could not build
+that shape: it draws its wires straight across the macros, and the routes to
+the channels then detour through the gaps (runs r06 and r07). The flow now
+splits the clock in two. The registers of the north band get the tree
+builder's tree, from clusters of up to 40 registers, with each clock gate's
+own small tree below it and none on the ring and dump wrappers' registers.
+The registers under the macro tiers (about 2,900 in the ring and covariance
+channels and the strip below the covariance banks) are grouped by the
+nearest gap between upper-tier macros, at most 400 to a group. Each group
+has a trunk of ``clkbuf_16`` that runs from below the port along the north
+band, down its gap and along its channel to a tap, with a buffer at most
+every 1.2 mm and at each corner where a straight wire would cross a macro,
+and the tree builder builds the group's tree below the tap. Buffers behind
+the head of each trunk then bring every group's mean arrival to that of the
+latest group, or the north band's tree is delayed at its root when a group
+is later than it. Every tree buffer that drives more than 0.15 pF is split,
+and clock gates whose registers arrive late move onto earlier tree nets.
+The SRAM clock pins form one group scheduled at 0 ns against the
 mean arrival of the unscheduled clk_core flops. Every further scheduled group is
 listed with its reason, target and achieved offset in the skew schedule. clk_fe
 and pclk are small trees near their logic.

@@ -27,7 +27,7 @@ dict for {pin corners} $latencies {
     set total [expr {$total + $latency}]
     set vertex [lindex [$pin vertices] 0]
     dict for {key time} [::clock_arrival::edges $vertex [::clock_arrival::active_edge $vertex] max] {
-        if {[lindex $key 0] eq "clk_core" && $time > $latest} {
+        if {[lindex $key 0] eq "clk_core" && [lindex $key 1] eq $corner && $time > $latest} {
             set latest $time
             set latest_pin [get_full_name $pin]
         }
@@ -116,12 +116,14 @@ foreach inst [$block getInsts] {
 # early macro clock plus that 1 ns must clear the read register's late clock
 # plus its hold time by 0.2 ns. The path delay from the macro to the register
 # is left out, which can only add margin.
-proc pin_arrival {pin side} {
+# With both corners loaded, the arrivals come for each corner, and only this
+# report's corner is taken.
+proc pin_arrival {pin side corner} {
     set vertex [lindex [$pin vertices] 0]
     set arrival [::clock_arrival::edges $vertex rise $side]
     set times {}
     dict for {key time} $arrival {
-        if {[lindex $key 0] eq "clk_core"} { lappend times $time }
+        if {[lindex $key 0] eq "clk_core" && [lindex $key 1] eq $corner} { lappend times $time }
     }
     if {$times eq ""} { error "[get_full_name $pin] has no clk_core arrival" }
     return [tcl::mathfunc::$side {*}$times]
@@ -137,11 +139,11 @@ foreach inst [$block getInsts] {
         if {$outputs eq "" || $clock_pin eq ""} continue
         set ends [find_timing_paths -through $outputs -path_delay min -group_path_count 1000 -endpoint_path_count 1]
         if {[llength $ends] == 0} continue
-        set macro_clock [pin_arrival $clock_pin min]
+        set macro_clock [pin_arrival $clock_pin min $corner]
         foreach end $ends {
             set data_pin [[$end path] pin]
             set register [get_full_name [$data_pin instance]]
-            set register_clock [pin_arrival [get_pins $register/CLK] max]
+            set register_clock [pin_arrival [get_pins $register/CLK] max $corner]
             set margin [expr {($macro_clock + 1.0e-9 - $register_clock - [$end margin]) * 1e9}]
             incr read_registers
             if {$margin < $worst_read_hold} {
