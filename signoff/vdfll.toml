@@ -135,14 +135,14 @@ reason = "scan_mode bypasses the reset synchronizers while shifting, and the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["capture.wr_gray", "capture.wr_bin[2]_reg"]
+from = ["capture.wr_gray"]
 stages = 3
-reason = "sample FIFO write pointer, Gray coded; one stage more than the clk_fe reset state, so the reset reaches the core first. The Gray code's top bit equals the binary count's, and synthesis keeps one flop for both"
+reason = "sample FIFO write pointer, Gray coded; one stage more than the clk_fe reset state, so the reset reaches the core first"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.rd_gray[*]_reg", "ring.rd_bin[2]_reg"]
-reason = "sample FIFO read pointer, Gray coded; its top bit shares a flop with the binary count's, as on the write side"
+from = ["ring.rd_gray[*]_reg"]
+reason = "sample FIFO read pointer, Gray coded"
 
 [[crossing]]
 scheme = "qualified"
