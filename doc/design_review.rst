@@ -136,22 +136,22 @@ First review
        scan_mode fell.
      - minor
      - Those flops are kept out of the chains.
-     - scan shift simulation (not written yet)
+     - scan shift simulation (``tests/scan/run.sh``) in make signoff
    * - B1
      - The H-tree put taps on macros, and the real route gave about 3.5 ns
        behind a clock gate.
      - serious
      - Spine along the north band with drops down the channels, gates only at
        the last level, floorplan pulled in past a 3.1 ns estimate.
-     - insertion-delay estimate at placement; insertion-delay script on the
-       routed database (not written yet)
+     - insertion-delay estimate at placement; make report-final on the
+       routed database, still over the limit (D8, D10)
    * - B2
      - 0.175 mm2 of lanes in a 0.235 mm2 channel was 67 to 75% full.
      - serious
      - A channel of about 400 um with the covariance group 30 um off the south
        edge, and the multipliers above the upper tier if still too full.
-     - covariance channel density at placement; global route overflow and the
-       congestion map (not run yet)
+     - covariance channel density at placement; global route without
+       overflow and the congestion maps of runs r07 and r08
    * - B3
      - An early SRAM clock group bought nothing.
      - minor
@@ -164,7 +164,7 @@ First review
      - Not changed: the 2 to 4 mW a macro of extra load is taken as margin,
        since subtracting the Liberty figure would under-state a macro whose
        clock stops.
-     - signoff ir (not run yet)
+     - signoff ir in make signoff
    * - B5
      - The die was sized on pre-scan cells, giving 47% instead of 45%.
      - minor
@@ -207,7 +207,7 @@ Second review
      - Rule added to the clocking plan: at every corner the macro clock arrival
        plus the minimum data path must exceed the read register's clock
        arrival plus its hold time, with margin.
-     - project script on the routed database (not written yet)
+     - read data hold check of make report-final at ss and ff
    * - S4
      - After rst_fe_n alone, every channel continued from states that no
        longer matched the samples and fed noise into the filter.
@@ -308,14 +308,14 @@ runs, and changed the specification or the RTL.
        driving four trunks across the die 0.87 ns. The tree builder's tree
        reaches 3.9 ns and 0.93 ns of skew.
      - serious
-     - Partly. The clock gates use the drive-4 cell. The flow keeps the tree
-       builder's tree with the SRAM clock pins on register leaves, splits
-       every tree buffer over 0.15 pF, clusters the gates' own tree and puts
-       repeaters in the macro gaps on trunks drawn across a macro. Timed on
-       those routes the tree still reaches 4.4 to 5.0 ns, so the insertion
-       and skew limits stay open until a trunk is designed from the
-       floorplan.
-     - run r05 (trials), make report-final on run r06, tree study of run r07
+     - Partly. The clock gates use the drive-4 cell. The north band keeps
+       the tree builder's tree, split where a buffer drives over 0.15 pF, and
+       the registers under the macro tiers get trunks laid out from the
+       floorplan (D10). Insertion and skew stay over their limits, because
+       the farthest groups need about 3 mm of trunk and the rest of the tree
+       is delayed to meet them.
+     - run r05 (trials), make report-final on run r06, tree study of run r07,
+       trunk tree of run r08
    * - D9
      - The plan leaves the gaps beside the macros to the placer, and every
        wire between the north band and the channels between the tiers must
@@ -327,3 +327,16 @@ runs, and changed the specification or the RTL.
        the placement spread to a density of 0.32 the gaps still overflowed at
        adjustments of 0.6 and 0.45, and route at 0.45, 0.35, 0.1 and 0.1.
      - global route with no overflow, runs r06 and r07
+   * - D10
+     - The global router gives clock nets no priority. The wires from the
+       north band to the MAC lanes fill the vertical tracks of the step
+       between dump1 and cov2, and a two-pin clock trunk spanning 776 um was
+       routed through 7.6 mm there, which took the insertion delay on the
+       global routes to 5.6 ns.
+     - serious
+     - The registers under the macro tiers are fed by one stem a gap, laid
+       out by the flow with no straight wire across a macro, and no stem
+       uses the step. The heaviest clock net on the global routes is now
+       0.34 pF, and insertion and skew read the same at placement and after
+       routing.
+     - global route and clock figures of run r08

@@ -12,9 +12,10 @@ specification (Bajada-VDFLL specification).
 
 Note that the block is not signed off yet. The views described here come
 from its routed database, and every figure below is given with the run that
-produced it. Run r06 is the last routed run, and its figures will be replaced
-by those of the next one. The open items that matter at the chip level are
-listed at the end.
+produced it. The views were last built on run r06. Run r08 is the last routed
+run, with a new clock tree, and its views have not been built yet, so the
+tables below still give run r06 where no r08 figure is named. The open items
+that matter at the chip level are listed at the end.
 
 Outline and pins
 ================
@@ -158,6 +159,14 @@ with OCV (make report-final, run r06). The SRAM clock pins form one scheduled
 group at 0 ns from that mean. The skew schedule of the hand-off gives their
 achieved offsets at both corners, which in run r06 span -0.208 to +0.517 ns
 at ss and -0.075 to +0.270 ns at ff.
+
+In run r08 the registers under the macro tiers hang on trunks of their own
+and the whole tree is balanced to its farthest group. There the mean
+``clk_core`` arrival is 3.950 ns at ss and 1.580 ns at ff, the latest
+register is reached at 4.753 ns at ss with OCV, and the SRAM pins land within
+0.269 ns of the mean (make report-final on the routed database of run r08).
+A chip tree balanced against the r06 views would meet the r08 block about
+0.44 ns early at ss.
 
 Port budgets
 ============
@@ -446,37 +455,45 @@ runs the same comparison on copies of the models with one setup arc moved by
 Open items
 ==========
 
-These items of the sign-off's open list (run r06) matter at the chip level:
+These items of the sign-off's open list matter at the chip level. The r08
+state is from its routed database before the antenna rounds.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in run r06
+     - state in run r06 (views)
+     - state in run r08
      - effect on integration
    * - detailed routing, LVS, DRC
-     - the route stops after four rounds with 18,979 violations, 601 shorts,
-       14 of 17 DRC items fail
-     - the GDS is not clean and can serve only for floorplanning
+     - 18,979 violations, 601 shorts, 14 of 17 DRC items fail
+     - routing and LVS clean, DRC DRC_STATE
+     - the r06 GDS can serve only for floorplanning
    * - antennas
      - 256 nets over the ratio
+     - 1,407 nets before the diode rounds
      - the abstract has no antenna values on its pins, so a chip-level
        antenna check does not see the gates behind them
    * - setup in func at ss
      - misses by 2.10 ns on 249 endpoints
+     - misses by 1.262 ns on 136 endpoints
      - the block does not reach 75 MHz at ss yet, although every port path
        meets its budget
    * - clock tree
-     - ``clk_core`` insertion 4.196 ns against 3.5 ns, skew 1.673 ns against
-       0.7 ns, SRAM group off its schedule by up to 0.517 ns, clock-pin slew
-       309 ps at tt against 150 ps
-     - the insertion delays above will change with the next tree
+     - insertion 4.196 ns, skew 1.673 ns, SRAM group up to 0.517 ns off,
+       clock-pin slew 309 ps at tt
+     - insertion 4.753 ns, skew 1.408 ns, SRAM group up to 0.269 ns off,
+       clock-pin slew 223.6 ps at tt
+     - the insertion delays above will change with the next views
    * - slew and capacitance
      - 12,588 slew and 374 capacitance misses at ss
+     - 2,224 and 17 at ss; the SRAM read data pins over their limit at tt
+       and ff
      - the model's output tables may change once repair runs on the routed
        wires
    * - register correspondence
-     - 1,364 registers not matched to the RTL, while equivalence passes
+     - 1,364 registers not matched to the RTL
+     - every register matched, 113 next states undecided
      - none for the netlist, whose gate-level bench passes
 
 The remaining items concern verification (mutants, bench run time and the

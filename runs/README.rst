@@ -91,3 +91,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - not run
      - see record
+   * - ``r08-clock-trunks``
+     - 137ff2c synthesis, fa399aa flow
+     - detailed route, sign-off before the antenna rounds
+     - 56,421
+     - -1.262
+     - -69.1
+     - met
+     - 0
+     - see record
+     - see record

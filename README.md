@@ -9,41 +9,47 @@ under the refined words for long coherent sums. The block is flat, in
 sky130hd, with ten OpenRAM SRAM macros, and its target is sign-off at 75 MHz
 at ss, 1.60 V, 100 C.
 
-![Routed design](runs/r06-first-route.png)
+![Routed design](runs/r08-route.png)
 
 The design is **not signed off**. The RTL is frozen (see below), and the whole
-flow runs from a clean checkout to a routed database and GDS. The last full
-sign-off run (r06, pictured) leaves the misses listed in the table, in
-`signoff/pending` and in runs/. Run r07 spread the placement and now routes
-globally without overflow, but stopped at global route because the clock
-tree still misses by far (see Status).
+flow runs from a clean checkout to a routed database and GDS. Run r08
+(pictured) is the first whose detailed route ends with no violations, and
+its sign-off run on the routed database before the antenna rounds leaves the
+misses in the table, in `signoff/pending` and in runs/. The clock tree still
+misses its insertion and skew limits, and setup at ss misses by 1.26 ns.
 
 ## Targets and results
 
+Run r08 is commit fa399aa, routed on 8 threads; the sign-off figures come
+from `signoff run` on its routed database before the antenna rounds (the
+database that `route/routed.odb` holds), with fillers added.
+
 | target | limit | result | from |
 |---|---|---|---|
-| setup, every mode and corner | met | func at ss: -2.10 ns, 249 of 25,984 endpoints (`matrix.rdata_q` to the MAC lanes); shift and the other corners met | sign-off, run r06 |
-| hold, every mode and corner | met | met at ss, tt and ff in both modes | sign-off, run r06 |
-| slew, capacitance, fanout | Liberty's and the SDC's | missed: 12,588 pins over the slew limit at ss, 374 over capacitance | sign-off, run r06 |
-| clock slew at register clock pins (typical) | at most 150 ps | 309 ps; 8,003 of 12,728 pins over | sign-off, run r06 |
-| global route | no overflow | 0 overflow at adjustments 0.45, 0.35, 0.1, 0.1 | global route, run r07 |
-| routing, antennas, LVS | clean | 18,979 router violations left after four rounds; 256 antenna nets; 601 shorts | sign-off, run r06 |
-| DRC | clean | 14 of 17 items fail (3,268 m1.2 spacing errors and more), in the unfinished routing | sign-off, run r06 |
-| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.196 ns; 4.4 to 5.0 ns before OCV for the placed tree timed on its routes through the macro gaps (run r07, tree D) | make report-final, run r06 |
-| clk_core skew, unscheduled flops | at most 0.7 ns | 1.673 ns | make report-final, run r06 |
-| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns, pins from -0.208 to +0.517 ns | make report-final, run r06 |
-| hold buffers | under 8% of standard-cell area | 1.23% | make report-final, run r06 |
-| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 3.245 ns (estimate, typical-only SRAM view); 1.224 ns on the global routes of run r07 (tree C) | make report-final, run r06 |
-| SRAM read data hold | 0.2 ns | 0.424 ns at ss, 0.724 ns at ff; -2.416 ns on the global routes of run r07 (tree C), behind detoured clock trunks | make report-final, run r06 |
-| static IR drop (B4) | at most 3% per rail | VPWR 0.04% (0.70 mV), VGND 0.04% (0.71 mV) at tt and 123.1 mW, fed along every met5 strap, so optimistic; from run r07 on the grid is fed only at the strap ends, not yet analysed (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off, run r06 |
-| scan | eight chains, shift and L8 exit | 12,691 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh, run r06 |
+| setup, every mode and corner | met | func at ss: -1.262 ns, 136 of 26,702 endpoints (`ring.slot_out` to the correlator sums, the MAC lanes); shift and the other corners met | sign-off, run r08 |
+| hold, every mode and corner | met | met at ss, tt and ff in both modes | sign-off, run r08 |
+| slew, capacitance, fanout | Liberty's and the SDC's | missed: 2,224 pins over the slew limit at ss (worst 6.3 ns on the unbuffered `scan_mode` net), 17 over capacitance | sign-off, run r08 |
+| clock slew at register clock pins (typical) | at most 150 ps | 223.6 ps; 5,660 of 13,087 pins over | sign-off, run r08 |
+| global route | no overflow | 0 overflow after 25 rounds at adjustments 0.45, 0.35, 0.1, 0.1 | global route, run r08 |
+| routing, LVS | clean | detailed route with no violations after ten rounds; LVS clean | sign-off, run r08 |
+| antennas | clean | 1,407 nets before the diode rounds; the rounds had not finished in the clean-checkout run when the work landed | route stage, run r08 |
+| DRC | clean | DRC_RESULT | sign-off, run r08 |
+| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.753 ns | make report-final, run r08 |
+| clk_core skew, unscheduled flops | at most 0.7 ns | 1.408 ns | make report-final, run r08 |
+| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns, pins up to 0.269 ns off | make report-final, run r08 |
+| hold buffers | under 8% of standard-cell area | 1.18% | make report-final, run r08 |
+| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.803 ns (estimate, typical-only SRAM view) | make report-final, run r08 |
+| SRAM read data hold | 0.2 ns | 0.295 ns at ss, 0.670 ns at ff | make report-final, run r08 |
+| static IR drop (B4) | at most 3% per rail | passes, fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off, run r08 |
+| scan | eight chains, shift and L8 exit | 12,691 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh, run r06 (not run on r08) |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
-| equivalence, crossings, structure | proved, listed | pass (crossings and structure after the configuration fix of 769706f); equivalence passes on the placed netlist of 137ff2c | sign-off, run r06 |
-| RTL register correspondence | every register paired | every register paired, 112 next states undecided through one constant SRAM address bit (placed netlist of 137ff2c); 1,364 unpaired in run r06 | sign-off `--only rtl` |
-| gate-level bench | every run on both netlists | 20 of 20 pass | sign-off, run r06 |
+| equivalence, structure | proved, listed | pass | sign-off, run r08 |
+| crossings | every crossing listed | failed in run r08 on two stale entries for the FIFO pointers' top bits, corrected in 5dbbe62 and not rerun | sign-off, run r08 |
+| RTL register correspondence | every register paired | every register paired, 113 next states undecided through one constant SRAM address bit | sign-off, run r08 |
+| gate-level bench | every run on both netlists | 22 of 22 pass | sign-off, run r08 |
 | coverage | 90% of lines and branches | 98.0% of lines, 93.7% of branches | sign-off, CI |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 16 of 20 | sign-off, CI |
-| bench runtime | under 40 s for all runs | 29 s for eleven runs | sign-off bench check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 16 of 20 | sign-off, run r08 |
+| bench runtime | under 40 s for all runs | 29 s for eleven runs (40 s in run r08 beside the flow) | sign-off bench check |
 | throughput (`bench_ms_cycles`) | at most 75,000 | 66,937 | bench workload |
 | utilization at floorplan | 45% on scan netlist, taps and macros | 45.23% in the frozen outline | floorplan report, 137ff2c |
 | outline | 2:1, long side north, fixed at freeze | 3,794.08 x 1,897.04 um | floorplan, goals |
@@ -107,32 +113,30 @@ from the model.
 
 ## Status
 
-The flow runs from a clean checkout through placement in CI (about 18
+The flow runs from a clean checkout through placement in CI (about 22
 minutes), and `make signoff` takes it on to a routed database, GDS and the
-hand-off views. Run r06 is the last full pass, and run r07 worked on its
-misses up to global route:
+hand-off views (`make signoff SIGNOFF_ARGS=--record` also writes
+runs/signoff.csv). Run r08 is the last pass:
 
-- Routability. At a placement density of 0.32 with one site of padding and
-  global-route adjustments of 0.45, 0.35, 0.1 and 0.1 with 60 rounds, the
-  design routes globally without overflow (run r07). Adjustments of 0.6 and
-  0.45 overflowed 5,615 times in the macro gaps. No detailed route has been
-  run on it yet, so routing, LVS, antennas and DRC still stand at run r06.
-- Clock tree. This is the main open item. The tree builder draws its trunks
-  straight across the macros, and the routes to the channels between the
-  macro tiers detour through the gaps; on the global routes one such trunk
-  took 2.15 ns. Splitting every buffer over 0.15 pF and putting repeaters in
-  the gaps were tried in run r07. Timed on its real wires, a tree of the
-  builder's shape reaches 4.4 to 5.0 ns before OCV against 3.5 ns, and the
-  global router detours the clock trunks differently on every route, since
-  they get no priority in the gaps. The next step is a trunk designed from
-  the floorplan, with its buffers in the north band and the gaps and its
-  tracks routed first.
-- Setup. On the global routes of run r07 setup misses by 1.79 ns after
-  repair, and by 5.02 ns after the reroute that follows, through late
-  clocks on detoured trunks. Slew and
-  capacitance are now repaired on the global routes. The ECO stage on the
-  routed wires is scripted (`make eco`), but its incremental route was too
-  slow on the r06 database to be part of the flow yet.
+- Clock tree. The registers under the macro tiers now hang on trunks that
+  the flow lays out from the floorplan, one stem down each gap, and the
+  global router no longer detours them: insertion and skew read the same at
+  placement (4.67 and 1.40 ns) and after routing (4.75 and 1.41 ns). Both
+  still miss. The farthest groups need about 3 mm of trunk from the port,
+  and the rest of the tree is delayed to meet them. Three different trees
+  have now missed the insertion limit (runs r06, r07 and r08).
+- Setup misses by 1.26 ns at ss on 136 endpoints, mostly from the ring slot
+  select into the correlator's sums and into the MAC lanes.
+- Routing is clean and LVS passes. The antenna rounds put 8,667 diodes on
+  the first detailed route and need a full detailed route again each round;
+  the sign-off figures above come from the routed database before them.
+- Slew misses remain at the reset bypass muxes, whose `scan_mode` net the
+  flow never buffers because its SDC holds that port constant, and at the
+  SRAM read data pins at tt and ff.
+- The SRAM read paths keep 1.80 ns of slack at ss against the 2.0 ns of
+  review item B3.
 - Mutants are one short of the "all" bar (25 of 30); the control bar is met.
 
-Every item is in `signoff/pending` with its figure.
+Every item is in `signoff/pending` with its figure. A `make signoff` from a
+clean checkout of the release commit was started but had not finished when
+the work landed, so no run has recorded runs/signoff.csv yet.
