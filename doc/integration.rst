@@ -467,7 +467,7 @@ state is from its routed database before the antenna rounds.
      - effect on integration
    * - detailed routing, LVS, DRC
      - 18,979 violations, 601 shorts, 14 of 17 DRC items fail
-     - routing and LVS clean, DRC DRC_STATE
+     - routing, LVS and DRC clean
      - the r06 GDS can serve only for floorplanning
    * - antennas
      - 256 nets over the ratio

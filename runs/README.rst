@@ -99,5 +99,5 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - -69.1
      - met
      - 0
-     - see record
-     - see record
+     - clean
+     - 0.91

@@ -191,7 +191,15 @@ Sign-off
 
 ``signoff run`` (``-j 6``) on the routed database before the antenna rounds,
 with fillers added and streamed to GDS as the route stage does, from a copy
-of the configuration that points at it:
+of the configuration that points at it. The verdict was::
+
+    SIGNOFF FAIL vdfll (not signed off): 19 passed; failed: crossings, routing, drc, lvs;
+    open: mutants, rtl, antenna, slack, clocks, electrical, record
+
+Routing, DRC and LVS failed only because their pending rows no longer
+applied; the rows are removed. Cell area 0.905 mm2, wire 7.26 m, power
+132.0 mW (tt, with the SRAMs at 5 mW each on top of their Liberty).
+The figures:
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +224,10 @@ of the configuration that points at it:
      - clean, clean
    * - DRC
      - 14 of 17 items fail
-     - DRC_RESULT
+     - clean (density not checked)
    * - antennas
      - 256 nets
-     - ANTENNA_RESULT
+     - 1,407 nets before the diode rounds, worst ratio 1,234 against 400
    * - IR
      - pass, fed along every strap
      - pass, fed at the strap ends
@@ -267,5 +275,6 @@ The make signoff from a clean checkout (fa399aa, with the configuration
 fix of 5dbbe62 taken in before its sign-off step) reproduced the global
 route bit for bit and was in its antenna rounds when the work landed, so its
 sign-off run, the hand-off views on r08 and ``--record`` did not happen. The
-scan shift simulation was run on the database above (SCAN_RESULT). The ECO
+scan shift simulation was run on the database above and passed (13,050
+flops in eight chains, no reset on leaving shift). The ECO
 stage was not run.

@@ -22,7 +22,10 @@ misses its insertion and skew limits, and setup at ss misses by 1.26 ns.
 
 Run r08 is commit fa399aa, routed on 8 threads; the sign-off figures come
 from `signoff run` on its routed database before the antenna rounds (the
-database that `route/routed.odb` holds), with fillers added.
+database that `route/routed.odb` holds), with fillers added. Its verdict was
+SIGNOFF FAIL with 19 checks passed: crossings failed on two stale entries of
+ours (corrected since), and routing, DRC and LVS failed only because their
+pending rows no longer applied, since all three are clean.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -32,8 +35,8 @@ database that `route/routed.odb` holds), with fillers added.
 | clock slew at register clock pins (typical) | at most 150 ps | 223.6 ps; 5,660 of 13,087 pins over | sign-off, run r08 |
 | global route | no overflow | 0 overflow after 25 rounds at adjustments 0.45, 0.35, 0.1, 0.1 | global route, run r08 |
 | routing, LVS | clean | detailed route with no violations after ten rounds; LVS clean | sign-off, run r08 |
-| antennas | clean | 1,407 nets before the diode rounds; the rounds had not finished in the clean-checkout run when the work landed | route stage, run r08 |
-| DRC | clean | DRC_RESULT | sign-off, run r08 |
+| antennas | clean | 1,407 nets before the diode rounds, worst ratio 1,234 against 400; the rounds had not finished in the clean-checkout run when the work landed | sign-off, run r08 |
+| DRC | clean | clean (density not checked by the deck) | sign-off, run r08 |
 | clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.753 ns | make report-final, run r08 |
 | clk_core skew, unscheduled flops | at most 0.7 ns | 1.408 ns | make report-final, run r08 |
 | scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns, pins up to 0.269 ns off | make report-final, run r08 |
@@ -41,7 +44,7 @@ database that `route/routed.odb` holds), with fillers added.
 | SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.803 ns (estimate, typical-only SRAM view) | make report-final, run r08 |
 | SRAM read data hold | 0.2 ns | 0.295 ns at ss, 0.670 ns at ff | make report-final, run r08 |
 | static IR drop (B4) | at most 3% per rail | passes, fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off, run r08 |
-| scan | eight chains, shift and L8 exit | 12,691 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh, run r06 (not run on r08) |
+| scan | eight chains, shift and L8 exit | 13,050 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh, run r08 |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
 | equivalence, structure | proved, listed | pass | sign-off, run r08 |
 | crossings | every crossing listed | failed in run r08 on two stale entries for the FIFO pointers' top bits, corrected in 5dbbe62 and not rerun | sign-off, run r08 |
@@ -127,7 +130,7 @@ runs/signoff.csv). Run r08 is the last pass:
   have now missed the insertion limit (runs r06, r07 and r08).
 - Setup misses by 1.26 ns at ss on 136 endpoints, mostly from the ring slot
   select into the correlator's sums and into the MAC lanes.
-- Routing is clean and LVS passes. The antenna rounds put 8,667 diodes on
+- Routing, LVS and DRC are clean. The antenna rounds put 8,667 diodes on
   the first detailed route and need a full detailed route again each round;
   the sign-off figures above come from the routed database before them.
 - Slew misses remain at the reset bypass muxes, whose `scan_mode` net the
