@@ -20,9 +20,10 @@ misses its insertion and skew limits, and setup at ss misses by 1.26 ns.
 
 ## Targets and results
 
-Run r08 is commit fa399aa, routed on 8 threads; the sign-off figures come
-from `signoff run` on its routed database before the antenna rounds (the
-database that `route/routed.odb` holds), with fillers added. Its verdict was
+Run r08 was built from a clean checkout at fa399aa on 8 threads. The
+sign-off figures come from `signoff run` on its routed database before the
+antenna rounds (the database that `route/routed.odb` holds), with fillers
+added. Its verdict was
 SIGNOFF FAIL with 19 checks passed: crossings failed on two stale entries of
 ours (corrected since), and routing, DRC and LVS failed only because their
 pending rows no longer applied, since all three are clean.
