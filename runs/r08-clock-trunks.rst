@@ -183,8 +183,9 @@ database was lost with the session. The route stage now writes
 after it, keeps the tie cells', and legalizes after each diode round
 (fa399aa). In the clean-checkout run, the detailed route after the first
 diode round started from 112,476 violations and again ended at none, after
-15 rounds, and the second round found 260 nets. That run had not finished
-its antenna rounds when the work landed.
+15 rounds. The second round found 260 nets and put 2,133 diodes on them,
+and its detailed route stood at 8 violations after 22 rounds, still running,
+when the work landed.
 
 Sign-off
 ========
