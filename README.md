@@ -20,8 +20,8 @@ misses its insertion and skew limits, and setup at ss misses by 1.26 ns.
 
 ## Targets and results
 
-Run r08 was built from a clean checkout at fa399aa on 8 threads. The
-sign-off figures come from `signoff run` on its routed database before the
+Run r08 was built on 8 threads from a clean checkout of d2606b4, which took
+in the route stage of fa399aa before routing. The sign-off figures come from `signoff run` on its routed database before the
 antenna rounds (the database that `route/routed.odb` holds), with fillers
 added. Its verdict was
 SIGNOFF FAIL with 19 checks passed: crossings failed on two stale entries of
