@@ -27,7 +27,7 @@ module result_sender (
     reg        read_buf;
     reg [6:0]  word;
     reg        req;
-    reg [8:0]  addr;
+    reg [7:0]  addr;
     reg [2:0]  req_tag;
     reg [2:0]  credits;
 
@@ -105,7 +105,7 @@ module result_sender (
 
     always @(posedge clk) begin
         if (take) begin
-            addr    <= (read_buf ? 9'd336 : 9'd256) + {2'b00, word};
+            addr    <= (read_buf ? 8'd80 : 8'd0) + {1'b0, word};
             req_tag <= {read_buf, word[0], word == LAST_WORD};
         end
     end
@@ -170,7 +170,8 @@ module result_sender (
 
     assign buf_busy = busy;
     assign d1_req   = req;
-    assign d1_addr  = addr;
+    // Both packet buffers lie in the upper half of dump1, from word 256
+    assign d1_addr  = {1'b1, addr};
     assign m_tdata  = out_data;
     assign m_tvalid = out_valid;
     assign m_tlast  = out_last;
