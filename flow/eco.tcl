@@ -159,7 +159,11 @@ global_route -start_incremental
 repair_routed $before
 global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
 detailed_route -output_drc $out_dir/drc_second.rpt -verbose 1
-antenna_rounds $out_dir second 1
+
+# Each round's route can leave new long wires without a diode (run r10: one
+# round left 4 nets, two of them with none), so this pass takes up to three
+# rounds and stops at the first clean check.
+antenna_rounds $out_dir second 3
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Figures after the ECO
