@@ -235,6 +235,22 @@ module vdfll_tb;
     int     fe_mark_index = -1;
     logic [3:0] fe_sample;
 
+    // last rising edge of each clock, to time stimulus against the crossings
+    real    fe_rise_time = 0.0;
+    real    fe_rise_period = 0.0;
+    int     fe_rise_index = 0;
+    real    core_rise_time = 0.0;
+    real    core_rise_period = 0.0;
+    real    pclk_rise_time = 0.0;
+
+    always @(posedge clk_core) begin
+        core_rise_period = $realtime - core_rise_time;
+        core_rise_time = $realtime;
+    end
+
+    always @(posedge pclk)
+        pclk_rise_time = $realtime;
+
     always @(negedge clk_fe) begin
         if (!rst_fe_n)
             fe_index = 0;
@@ -253,6 +269,9 @@ module vdfll_tb;
 
     // capture edges of the samples that end a block
     always @(posedge clk_fe) begin
+        fe_rise_period = $realtime - fe_rise_time;
+        fe_rise_time = $realtime;
+        fe_rise_index = fe_index;
         if (rst_fe_n) begin
             if (fe_index - FE_LEAD == 4 * BLOCK_SAMPLES - 1 && ms_start_cycle < 0)
                 ms_start_cycle = core_cycle;
@@ -1602,6 +1621,75 @@ module vdfll_tb;
         send_built(count, "malformed");
     endtask
 
+    // RUN falls while block 0 lacks its last word and rises again in the
+    // cycle that pops a word. No packet may begin until the engine has taken
+    // a whole block since.
+    task automatic restart_before_block_end();
+        localparam int  WORD_510_END = 32 * 511 - 1;
+        localparam real MARGIN = 0.5;
+        logic [31:0] data;
+        bit  error;
+        bit  ok;
+        bit  found;
+        int  first_word;
+        int  restart_index;
+        int  from;
+        real word_edge;
+        real pop_sync;
+        real run_sync;
+        real write_edge;
+
+        check_begin("restart_before_block_end");
+        fe_mark_cycle = -1;
+        fe_mark_index = FE_LEAD + WORD_510_END;
+        wait (fe_mark_cycle >= 0);
+
+        // stop between the stores of words 510 and 511
+        #200;
+        apb_write(ADDR_CTRL, 32'h0);
+        wait_status(32'h1, 32'h0, 20.0, ok);
+        check_true(ok, "engine still running after RUN fell");
+
+        // A word's write pointer moves at the clk_fe edge after its last
+        // sample, and the word pops two cycles after the pointer reaches its
+        // first clk_core stage. RUN acts five cycles after its request reaches
+        // its own first stage, so we pick a word whose pointer arrives three
+        // cycles after the request. Edges closer than MARGIN are avoided.
+        found = 1'b0;
+        first_word = (fe_rise_index - FE_LEAD) / 32 + 2;
+        for (int w = first_word; w < first_word + 64 && !found; w++) begin
+            word_edge = fe_rise_time + real'(FE_LEAD + 32 * (w + 1) - fe_rise_index) * fe_rise_period;
+            pop_sync = core_rise_time
+                       + ($floor((word_edge - core_rise_time) / core_rise_period) + 1.0) * core_rise_period;
+            if (pop_sync - word_edge < MARGIN || word_edge - (pop_sync - core_rise_period) < MARGIN)
+                continue;
+            run_sync = pop_sync - 3.0 * core_rise_period;
+            write_edge = pclk_rise_time
+                         + $ceil((run_sync - core_rise_period + MARGIN - pclk_rise_time) / PCLK_PERIOD) * PCLK_PERIOD;
+            found = write_edge < run_sync - MARGIN && write_edge - PCLK_PERIOD > $realtime + 5.0;
+        end
+        check_true(found, "no word to time the restart against");
+        if (found) begin
+            #(write_edge - PCLK_PERIOD / 2.0 - $realtime - 1.0);
+            @(negedge pclk);
+            from = packet_count;
+            restart_index = fe_index;
+            apb_access(1'b1, ADDR_CTRL, 32'h1, 1'b1, data, error);
+            check_true(!error, "RUN write ended with PSLVERR");
+            wait (fe_index >= restart_index + 32 * 500);
+            check_true(packet_count == from && beat_in_packet == 0,
+                       "a result packet began within 500 words of RUN rising");
+        end
+        check_end();
+
+        // clean start for the rest of the run
+        apb_write(ADDR_CTRL, 32'h0);
+        wait_status(32'h1, 32'h0, 20.0, ok);
+        rst_fe_n = 1'b0;
+        wait_us(1.0);
+        start_engine(0);
+    endtask
+
     task automatic test_assist_errors();
         logic [64:0] beats [0:7];
         logic [31:0] data;
@@ -1618,6 +1706,7 @@ module vdfll_tb;
 
         power_on();
         bring_up_random(0, 12'h000, 1'b1);
+        restart_before_block_end();
 
         // malformed packets
         check_begin("assist_malformed");
