@@ -142,7 +142,9 @@ and answers in the access phase, so ``apb_penable`` is not read, and no
 register takes write data bits 31:30. Configuration registers sit in the pclk domain and
 are copied to the core by the configuration crossing. Status registers are
 copies of core values made by the status crossing and may be a few microseconds
-old.
+old. presetn clears the copies, so they read 0 after it until the first copy
+taken after presetn ends arrives, a few cycles later. No copy taken before or
+during presetn is shown after it.
 
 .. list-table::
    :header-rows: 1

@@ -357,8 +357,12 @@ module apb_registers (
     reg                 stat_req_q;
     reg [STAT_BITS-1:0] stat_held;
 
+    // The request rests low while the pclk side is in reset, so the hold
+    // register keeps loading and the first copy after presetn is fresh.
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n)
+            stat_req_q <= 1'b0;
+        else if (!apb_up_c)
             stat_req_q <= 1'b0;
         else if (stat_req_q == stat_ack_c)
             stat_req_q <= ~stat_req_q;

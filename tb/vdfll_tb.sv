@@ -1338,6 +1338,24 @@ module vdfll_tb;
         check_end();
         check_chains("replays_after_core_reset", from, 0, 1, 0, 3, 1500.0, 1'b1);
         check_chains("config_sweep_schedule", from, 0, 1, 0, 3, 1500.0, 1'b1);
+
+        // presetn across two result packets, so at least one epoch ends in it
+        check_begin("status_after_long_apb_reset");
+        read_counter(ADDR_EPOCH, value);
+        from = packet_count;
+        @(negedge pclk);
+        #1 presetn = 1'b0;
+        wait_packets(from + 2, 2500.0);
+        wait_us(5.0);
+        @(negedge pclk);
+        #1 presetn = 1'b1;
+        for (int r = 0; r < 20; r++) begin
+            read_counter(ADDR_EPOCH, count);
+            check_true(count == 0 || count > value,
+                       $sformatf("EPOCH_COUNT %0d in read %0d after presetn, %0d before it", count, r, value));
+        end
+        check_true(count > value, $sformatf("EPOCH_COUNT still %0d twenty reads after presetn", count));
+        check_end();
     endtask
 
     // ------------------------------------------------------------------
