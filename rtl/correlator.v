@@ -146,7 +146,7 @@ module correlator (
             sums_pulse  <= 1'b0;
         end else begin
             done_pulse <= switching & last_slot & (count == 10'd5);
-            sums_pulse <= switching & store_prev & (count == 10'd1);
+            sums_pulse <= switching & store_prev & (count == 10'd2);
 
             // The read side maps select 12, after the last slot, to
             // channel 11 as a case on sel would.
@@ -388,61 +388,19 @@ module correlator (
         s1_chips  <= {chip_2, chip_1, chip_0, chip_prev};
     end
 
-    // Stage 2: wipe-off and four-sample sums of each part
+    // Stage 2: this cycle's four samples and the stage 1 flags
     // The ring word for correlation cycle n is on rd_data during cycle n+1.
-    reg  [83:0] partial;
-    reg  [29:0] value;
-    reg  [41:0] group_sum;
-    reg  [41:0] group_prefix;
-    reg  [3:0]  sample;
-    reg  [2:0]  p;
-    reg  [2:0]  tap_bits;
-    reg         prompt;
-    reg         cos_neg;
-    reg         sin_neg;
-    reg         cos_two;
-    integer     k;
-    integer     t;
-
-    always @* begin
-        group_sum    = 42'd0;
-        group_prefix = 42'd0;
-        for (k = 0; k < 4; k = k + 1) begin
-            sample  = s1_high ? rd_data[16 + 4*k +: 4] : rd_data[4*k +: 4];
-            p       = s1_phase[3*k +: 3];
-            cos_neg = p[2] ^ p[1];
-            sin_neg = p[2];
-            cos_two = ~(p[1] ^ p[0]);
-
-            prompt      = s1_wrap[k] ? s1_chips[2] : s1_chips[1];
-            tap_bits[2] = s1_late[k] ? (s1_wrap[k] ? s1_chips[3] : s1_chips[2]) : prompt;
-            tap_bits[1] = prompt;
-            tap_bits[0] = s1_late[k] ? prompt : (s1_wrap[k] ? s1_chips[1] : s1_chips[0]);
-
-            // wi = si*cos + sq*sin, wq = sq*cos - si*sin
-            for (t = 0; t < 3; t = t + 1) begin
-                value[10*t +: 5]     = wipe(sample[3:2], sample[1:0], cos_neg ^ tap_bits[2-t], sin_neg ^ tap_bits[2-t], cos_two);
-                value[10*t + 5 +: 5] = wipe(sample[1:0], sample[3:2], cos_neg ^ tap_bits[2-t], ~sin_neg ^ tap_bits[2-t], cos_two);
-            end
-
-            // Part A is a group_prefix of the four samples, so we take its sum
-            // from the running group_sum and part B as the rest.
-            for (t = 0; t < 6; t = t + 1) begin
-                group_sum[7*t +: 7] = group_sum[7*t +: 7] + {{2{value[5*t + 4]}}, value[5*t +: 5]};
-                if (!s1_part_b[k])
-                    group_prefix[7*t +: 7] = group_sum[7*t +: 7];
-            end
-        end
-
-        for (t = 0; t < 6; t = t + 1) begin
-            partial[7*t +: 7]       = group_prefix[7*t +: 7];
-            partial[7*(t + 6) +: 7] = group_sum[7*t +: 7] - group_prefix[7*t +: 7];
-        end
-    end
-
+    // It comes from the ring's read registers at the far end of the die, so
+    // we register its half for the cycle before the wipe-off rather than add
+    // the whole route and the half select to the wipe-off and the sums.
     reg         s2_valid;
     reg         s2_first;
-    reg  [83:0] s2_partial;
+    reg  [15:0] s2_samples;
+    reg  [11:0] s2_phase;
+    reg  [3:0]  s2_wrap;
+    reg  [3:0]  s2_late;
+    reg  [3:0]  s2_part_b;
+    reg  [3:0]  s2_chips;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -455,15 +413,88 @@ module correlator (
     end
 
     always @(posedge clk) begin
-        s2_partial <= partial;
+        s2_samples <= s1_high ? rd_data[31:16] : rd_data[15:0];
+        s2_phase   <= s1_phase;
+        s2_wrap    <= s1_wrap;
+        s2_late    <= s1_late;
+        s2_part_b  <= s1_part_b;
+        s2_chips   <= s1_chips;
     end
 
-    // Stage 3: accumulation
+    // Stage 3: wipe-off and four-sample sums of each part
+    // Part B is a suffix of the four samples, so each part is summed from
+    // its own masked samples as a two-level tree rather than taken from a
+    // running sum.
+    reg  [83:0] partial;
+    reg  [9:0]  value;
+    reg  [27:0] in_a;
+    reg  [27:0] in_b;
+    reg  [3:0]  sample;
+    reg  [2:0]  p;
+    reg  [2:0]  tap_bits;
+    reg         prompt;
+    reg         cos_neg;
+    reg         sin_neg;
+    reg         cos_two;
+    integer     k;
+    integer     t;
+
+    always @* begin
+        partial = 84'd0;
+        for (t = 0; t < 6; t = t + 1) begin
+            in_a = 28'd0;
+            in_b = 28'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                sample  = s2_samples[4*k +: 4];
+                p       = s2_phase[3*k +: 3];
+                cos_neg = p[2] ^ p[1];
+                sin_neg = p[2];
+                cos_two = ~(p[1] ^ p[0]);
+
+                prompt      = s2_wrap[k] ? s2_chips[2] : s2_chips[1];
+                tap_bits[2] = s2_late[k] ? (s2_wrap[k] ? s2_chips[3] : s2_chips[2]) : prompt;
+                tap_bits[1] = prompt;
+                tap_bits[0] = s2_late[k] ? prompt : (s2_wrap[k] ? s2_chips[1] : s2_chips[0]);
+
+                // wi = si*cos + sq*sin, wq = sq*cos - si*sin
+                value[4:0] = wipe(sample[3:2], sample[1:0], cos_neg ^ tap_bits[2-t/2], sin_neg ^ tap_bits[2-t/2], cos_two);
+                value[9:5] = wipe(sample[1:0], sample[3:2], cos_neg ^ tap_bits[2-t/2], ~sin_neg ^ tap_bits[2-t/2], cos_two);
+
+                if (s2_part_b[k])
+                    in_b[7*k +: 7] = {{2{value[5*(t%2) + 4]}}, value[5*(t%2) +: 5]};
+                else
+                    in_a[7*k +: 7] = {{2{value[5*(t%2) + 4]}}, value[5*(t%2) +: 5]};
+            end
+
+            partial[7*t +: 7]       = (in_a[6:0] + in_a[13:7]) + (in_a[20:14] + in_a[27:21]);
+            partial[7*(t + 6) +: 7] = (in_b[6:0] + in_b[13:7]) + (in_b[20:14] + in_b[27:21]);
+        end
+    end
+
+    reg         s3_valid;
+    reg         s3_first;
+    reg  [83:0] s3_partial;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+            s3_first <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid;
+            s3_first <= s2_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_partial <= partial;
+    end
+
+    // Stage 4: accumulation
     wire sums_clk;
 
     clock_gate sums_gate (
         .clk         (clk),
-        .enable      (s2_valid),
+        .enable      (s3_valid),
         .test_enable (scan_en),
         .gclk        (sums_clk)
     );
@@ -472,10 +503,10 @@ module correlator (
     generate
         for (i = 0; i < 12; i = i + 1) begin : sum
             reg  [17:0] total;
-            wire [17:0] addend = {{11{s2_partial[7*i + 6]}}, s2_partial[7*i +: 7]};
+            wire [17:0] addend = {{11{s3_partial[7*i + 6]}}, s3_partial[7*i +: 7]};
 
             always @(posedge sums_clk) begin
-                total <= (s2_first ? 18'd0 : total) + addend;
+                total <= (s3_first ? 18'd0 : total) + addend;
             end
 
             assign sums[18*i +: 18] = total;
@@ -488,7 +519,7 @@ module correlator (
     // Offset write-back
     // We take the offset and extra into flops in switch cycle 0 and write
     // the sum back at the end of cycle 1, which keeps the context mux out of
-    // the add. The packer reads the offset with the sums from cycle 2 on.
+    // the add. The packer reads the offset with the sums in cycle 3.
     reg         write_back_q;
     reg  [31:0] offset_q;
     reg  [31:0] extra_q;
