@@ -153,6 +153,10 @@ module residual_packer (
     reg         walking;
     reg [3:0]   walk_ch;
     reg [11:0]  walk_hot;
+    reg [11:0]  test_hot;
+    reg [15:0]  test_start;
+    reg [4:0]   test_length;
+    reg         test_cancel;
 
     wire [3:0]  look_ch     = walking ? walk_ch : job_ch;
 
@@ -185,6 +189,14 @@ module residual_packer (
 
     wire [4:0]  walk_length = (field == 5'd0) ? 5'd1 : (field > 5'd20) ? 5'd20 : field;
 
+    // The walk's selected start and length are registered, and the closing
+    // test runs on them a cycle later, to keep the twelve-way select out of
+    // the compare.
+    always @(posedge clk) begin
+        test_start  <= walk_start;
+        test_length <= walk_length;
+    end
+
     // Interval age tests as compares against the start block
     // An age of chain_q - start below 32 equals L - 1 exactly when the start
     // is chain_q + 1 - L, and ages 0 to 2 are starts of chain_q less 0 to 2.
@@ -192,10 +204,10 @@ module residual_packer (
     // borrow, so the wide parts are formed from chain_q alone.
     wire [15:0] chain_next  = chain_q + 16'd1;
     wire [10:0] chain_high  = chain_next[15:5] - 11'd1;
-    wire [5:0]  close_low   = {1'b0, chain_next[4:0]} - {1'b0, walk_length};
-    wire        close_high  = close_low[5] ? (walk_start[15:5] == chain_high) :
-                                             (walk_start[15:5] == chain_next[15:5]);
-    wire        close_now   = close_high & (walk_start[4:0] == close_low[4:0]);
+    wire [5:0]  close_low   = {1'b0, chain_next[4:0]} - {1'b0, test_length};
+    wire        close_high  = close_low[5] ? (test_start[15:5] == chain_high) :
+                                             (test_start[15:5] == chain_next[15:5]);
+    wire        close_now   = close_high & (test_start[4:0] == close_low[4:0]);
     wire [15:0] chain_less1 = chain_q - 16'd1;
     wire [15:0] chain_less2 = chain_q - 16'd2;
     wire        age_0       = (look_start == chain_q);
@@ -217,7 +229,14 @@ module residual_packer (
             walking     <= 1'b0;
             walk_ch     <= 4'd0;
             walk_hot    <= 12'd0;
+            test_hot    <= 12'd0;
+            test_cancel <= 1'b0;
         end else begin
+            // A hand-over or run start in the walk's cycle for a channel
+            // clears its closing flag, as it did before the test was delayed.
+            test_hot    <= walking ? walk_hot : 12'd0;
+            test_cancel <= run_start | (ho_we & (ho_ch == walk_ch));
+
             if (chain_start) begin
                 chain_q  <= chain_block;
                 full     <= full & chan_active;
@@ -229,13 +248,14 @@ module residual_packer (
             end
 
             // Closing test, one channel a cycle
-            if (walking) begin
-                for (c = 0; c < 12; c = c + 1) begin
-                    if (walk_hot[c]) begin
-                        length[5*c +: 5] <= walk_length;
-                        closes[c]        <= close_now;
-                    end
+            for (c = 0; c < 12; c = c + 1) begin
+                if (test_hot[c]) begin
+                    length[5*c +: 5] <= test_length;
+                    closes[c]        <= close_now & ~test_cancel;
                 end
+            end
+
+            if (walking) begin
                 walk_ch  <= walk_ch + 4'd1;
                 walk_hot <= {walk_hot[10:0], 1'b0};
                 if (walk_ch == 4'd11)
@@ -411,9 +431,11 @@ module residual_packer (
             default: begin part_a <= sums_q[107:90]; part_b <= sums_q[215:198]; end
         endcase
     end
-    wire [18:0] wiped_a = bit_a ? -{part_a[17], part_a} : {part_a[17], part_a};
-    wire [18:0] wiped_b = bit_b ? -{part_b[17], part_b} : {part_b[17], part_b};
-    wire [18:0] block_sum = wiped_a + wiped_b;
+    // A negated part is its complement plus one, and both ones go into the
+    // same add, so the sum takes one carry chain instead of three.
+    wire [18:0] flipped_a = {part_a[17], part_a} ^ {19{bit_a}};
+    wire [18:0] flipped_b = {part_b[17], part_b} ^ {19{bit_b}};
+    wire [18:0] block_sum = flipped_a + flipped_b + {17'd0, bit_a & bit_b, bit_a ^ bit_b};
 
     // ------------------------------------------------------------------
     // dump0 port
