@@ -5,10 +5,12 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 # Clock tree synthesis
 set clock_tree_buffers sky130_fd_sc_hd__clkbuf_16
 set clock_tree_root_buffer sky130_fd_sc_hd__clkbuf_16
-# Leaves of up to 40 sinks over 150 um. The clock gates get a tree of their
-# own, whose default clusters of four gates span up to 1.4 mm here. Buffers
-# that drive more than clock_buffer_cap_limit (pF) are split after the build.
-set clock_tree_cluster_size 40
+# Leaves of up to 20 sinks over 150 um. A clkbuf_16 leaf with 40 sinks gave
+# 0.17 ns at the clock pins at tt (run r10), and one with 20 gave 0.11 ns,
+# against the 0.15 ns limit. The clock gates get a tree of their own, whose
+# default clusters of four gates span up to 1.4 mm here. Buffers that drive
+# more than clock_buffer_cap_limit (pF) are split after the build.
+set clock_tree_cluster_size 20
 set clock_tree_cluster_diameter 150
 set clock_gate_cluster_size 10
 set clock_gate_cluster_diameter 300
