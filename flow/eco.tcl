@@ -16,19 +16,56 @@ proc extract_routes {spef} {
     foreach corner $corners { read_spef -corner $corner $spef }
 }
 
-# Master and location of every cell
+# Master, location and pin nets of every cell
+# The pin nets matter because the repair also swaps pins and removes buffers,
+# which moves loads to other nets without touching their cells.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
 proc cell_snapshot {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set cells [$inst getName] [cell_state $inst]
     }
     return $cells
 }
 
 proc cell_unchanged {before inst} {
     set name [$inst getName]
-    return [expr {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    return [expr {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]}]
+}
+
+# Nets whose stored wire has a diagonal step. The detailed router stops on
+# them with DRT-1010, so their wires are removed too.
+proc diagonal_nets {} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $decoder begin $wire
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                            $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set last {}
+            } elseif {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+                if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
+                    lappend found $net
+                    break
+                }
+                set last $point
+            }
+        }
+    }
+    return $found
 }
 
 # Slew, capacitance, setup and hold repair, then legal places for the new and
@@ -68,6 +105,10 @@ proc repair_routed {before} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             dict set touched [$net getName] $net
         }
+    }
+    foreach net [diagonal_nets] {
+        if {![dict exists $touched [$net getName]]} { puts "ECO: diagonal wire left on [$net getName]" }
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]
