@@ -8,11 +8,18 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 
 # Extraction of the routed wires into every corner
-# One set of extraction rules serves both corners.
+# extract_parasitics drops the router's patch wires from the database that it
+# works on, which left 2,841 met3 minimum-area misses in run r11's final
+# database. It therefore runs on a copy in a session of its own, and this
+# session keeps every wire. One set of extraction rules serves both corners.
 proc extract_routes {spef} {
-    global platform_dir corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+    global corners
+    set copy [file rootname $spef].odb
+    write_db $copy
+    set ::env(EXTRACT_ODB) $copy
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -threads [thread_count] -no_init -no_splash -exit flow/extract.tcl >& [file rootname $spef].log
+    file delete $copy
     foreach corner $corners { read_spef -corner $corner $spef }
 }
 
@@ -133,7 +140,6 @@ proc antenna_rounds {out_dir tag rounds} {
 }
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 ss
 extract_routes $out_dir/$design.spef
 
 set ::clock_tree_built 1
