@@ -174,17 +174,40 @@ global_route -start_incremental
 repair_routed $before
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
-# The detailed router stops with DRT-1010 (a non-orthogonal wire) on some nets
-# that the repair did not touch (seen on the r08 database). It then routes
-# every signal net again from its guides.
+# The detailed router can still stop with DRT-1010 (a non-orthogonal wire) on
+# nets that no check above flags (run r12: 138 errors on 116 nets). It names
+# them in this stage's log, so their wires are removed and the route is tried
+# once more. If that fails too, every signal net is routed again from its
+# guides.
+proc named_by_drt1010 {log_file} {
+    set nets {}
+    if {[catch {open $log_file} channel]} { return $nets }
+    foreach line [split [read $channel] \n] {
+        if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL"} { dict set nets $name $net }
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-    puts "incremental detailed route failed ($message), routing every signal net from its guides"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+    set named [named_by_drt1010 $out_dir/eco.log]
+    puts "incremental detailed route failed ($message), [llength $named] nets named by DRT-1010 routed again"
+    foreach net $named {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    if {![llength $named] || [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+        puts "incremental detailed route failed again ($message), routing every signal net from its guides"
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    }
 }
 write_db $out_dir/routed.odb
 
