@@ -121,3 +121,33 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - not run
      - not measured
+   * - ``r11-clean-signoff``
+     - 9f22826
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,412
+     - -1.295
+     - -29.0
+     - +0.073
+     - 0
+     - 2,883 (patches lost, see record)
+     - 0.96
+   * - ``r12-retime-trial``
+     - 84339c6 RTL and clock tree, c2bacf7 ECO (4 threads)
+     - ECO stage, timing and antenna checks only
+     - 56,665
+     - -1.559
+     - -15.6
+     - met
+     - 0
+     - not run
+     - not measured
+   * - ``r13-eco-fixes``
+     - 9f22826 with c2bacf7 and 8f58d41
+     - ECO stage on r11's routed database, routing, DRC, LVS, timing checks
+     - 56,412
+     - -1.415
+     - -29.1
+     - +0.072
+     - 0
+     - clean
+     - not measured
