@@ -20,7 +20,8 @@ release commit differs from 33db9fe only in documents, pictures, the run
 table, the list of open items and the sign-off record
 (``runs/signoff.csv``), so a clean build of it gives the same database. The run is described in the run record
 ``r09-eco-release``. Release 1.0 is commit 8d25c5c. Later commits change
-the ECO stage (run record ``r10-eco-second-repair``) and are not part of it.
+the ECO stage, the clock tree's leaves and parts of the RTL (run records
+``r10-eco-second-repair`` to ``r13-eco-fixes``) and are not part of it.
 
 Contents
 ========
