@@ -81,7 +81,8 @@ finding or a failing test, written in its commit. The later changes are the
 result sender's constant address bit (register correspondence, run r11),
 a stage of its own for the correlator's ring samples and shorter cones in
 the packer (setup, runs r10 and r11), and a fresh status copy after
-presetn (a bench check that failed).
+presetn (a bench check that failed). They bring the scan flops to 13,129
+(CI placement of the current commit).
 
 ## Layout of the repository
 
