@@ -595,9 +595,10 @@ scalar update takes 76 cycles with four lanes and 106 with two, and the NCO
 words and the result packet add about 300 cycles to an epoch. With three
 replays one millisecond of work is four passes and four epochs: the bench
 workload measured 61,545 cycles at four lanes and 64,353 at two before the
-matrix array was re-pipelined for timing, 66,937 at two lanes after it, and
-66,941 once the correlator's ring samples took a stage of their own, within
-the 75,000 cycles of a millisecond.
+matrix array was re-pipelined for timing, 66,937 at two lanes after it,
+66,941 once the correlator's ring samples took a stage of their own, and
+66,945 once the packer's block sum took a register, within the 75,000 cycles
+of a millisecond.
 
 The bench figure ``ms_cycles`` counts the clk_core cycles from the cycle in
 which the last word of block ``N`` leaves the sample FIFO to the last beat of the

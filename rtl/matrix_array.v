@@ -380,8 +380,15 @@ module matrix_array #(
             reg [5:0]  op_pos;
             reg        op_rd;
 
+            // One-hot multiplicand select, registered beside op_rd, so the
+            // bank word goes through one AND-OR level on its way to the lane
+            reg pick_own;
+            reg pick_other;
+
             always @(posedge clk) begin
-                op_rd <= rd_load;
+                op_rd      <= rd_load;
+                pick_own   <= rd_load & ((LANES == 4) | ~rd1[(l + 2) % 4]);
+                pick_other <= rd_load & (LANES != 4) & rd1[(l + 2) % 4];
                 if (rd_load) begin
                     op_b   <= h_bank[24*c3[F_IDX +: 2] +: 24];
                     op_rnd <= (post3 == P_ACCF);
@@ -396,7 +403,9 @@ module matrix_array #(
 
             // Multiply stage 1: radix-4 Booth rows and a carry-save tree, with
             // the rounding constant as one more row
-            wire [23:0] mcand = op_rd ? read4[31:8] : op_a;
+            wire [23:0] mcand = ({24{pick_own}} & rdata_q[32*l + 8 +: 24]) |
+                                ({24{pick_other}} & rdata_q[32*((l + 2) % 4) + 8 +: 24]) |
+                                ({24{~op_rd}} & op_a);
             wire [24:0] mplier = {op_b, 1'b0};
             wire [12:0] negs;
             wire [48*14-1:0] rows;

@@ -336,7 +336,7 @@ module residual_packer (
     reg       db_pending;
     reg       db_second;
 
-    wire looping  = (mem_step >= 6'd5) & (mem_step <= 6'd46);
+    wire looping  = (mem_step >= 6'd6) & (mem_step <= 6'd47);
     wire mac_idle;
     wire div_busy;
     wire arith_wait;
@@ -382,7 +382,7 @@ module residual_packer (
                         if (phase == 3'd6)
                             tap <= tap + 3'd1;
                     end
-                    if (mem_step == 6'd49) begin
+                    if (mem_step == 6'd50) begin
                         arith_step <= 6'd0;
                         state <= job_record ? ARITH : DONE;
                     end
@@ -416,10 +416,12 @@ module residual_packer (
     reg [17:0] part_a;
     reg [17:0] part_b;
 
-    // The parts of the tap are taken into flops a cycle ahead, from the tap
-    // value of the next cycle, to keep the tap mux out of the add.
+    // The parts of a tap are loaded two cycles before its phase 0 and the
+    // block sum one cycle before, so neither the tap mux nor the add sits in
+    // front of the write data. The data bits settle in mem_step 5, which is
+    // why the loop starts at mem_step 6.
     wire [2:0] tap_ahead = (state == IDLE) ? 3'd0 :
-                           (state == MEM && looping && phase == 3'd6) ? tap + 3'd1 : tap;
+                           (state == MEM && looping && phase >= 3'd5) ? tap + 3'd1 : tap;
 
     always @(posedge clk) begin
         case (tap_ahead)
@@ -436,6 +438,11 @@ module residual_packer (
     wire [18:0] flipped_a = {part_a[17], part_a} ^ {19{bit_a}};
     wire [18:0] flipped_b = {part_b[17], part_b} ^ {19{bit_b}};
     wire [18:0] block_sum = flipped_a + flipped_b + {17'd0, bit_a & bit_b, bit_a ^ bit_b};
+
+    reg  [18:0] block_sum_q;
+
+    always @(posedge clk)
+        block_sum_q <= block_sum;
 
     // ------------------------------------------------------------------
     // dump0 port
@@ -470,7 +477,7 @@ module residual_packer (
         next_read  = 1'b0;
         next_write = 1'b0;
         next_addr  = 9'd0;
-        next_din   = {{13{block_sum[18]}}, block_sum};
+        next_din   = {{13{block_sum_q[18]}}, block_sum_q};
         next_tag   = T_NONE;
         slot       = now_slot;
 
@@ -503,12 +510,12 @@ module residual_packer (
                     6'd1: begin next_read = 1'b1; next_tag = T_DB_WORD; next_addr = DATABITS_AT + chan2; end
                     6'd2: begin next_read = 1'b1; next_tag = T_PREV_I;  next_addr = prev_at + chan2; end
                     6'd3: begin next_read = 1'b1; next_tag = T_PREV_Q;  next_addr = prev_at + chan2 + 9'd1; end
-                    6'd47: begin
+                    6'd48: begin
                         next_write = job_record;
                         next_addr  = last_at + chan2;
                         next_din   = {{8{coherent[2][23]}}, coherent[2]};
                     end
-                    6'd48: begin
+                    6'd49: begin
                         next_write = job_record;
                         next_addr  = last_at + chan2 + 9'd1;
                         next_din   = {{8{coherent[3][23]}}, coherent[3]};
@@ -630,7 +637,7 @@ module residual_packer (
         if (tag_3 == T_W0 || tag_3 == T_PREV_I || tag_3 == T_PREV_Q)
             spread <= spread | stored_spread;
 
-        if (mem_step == 6'd49)
+        if (mem_step == 6'd50)
             shift <= spread[7] ? 4'd8 : spread[6] ? 4'd7 : spread[5] ? 4'd6 :
                      spread[4] ? 4'd5 : spread[3] ? 4'd4 : spread[2] ? 4'd3 :
                      spread[1] ? 4'd2 : spread[0] ? 4'd1 : 4'd0;
