@@ -81,11 +81,18 @@ proc diagonal_nets {} {
 # cell are removed, so that the incremental route takes them again.
 # No gain buffering here: with it, repair_design rebuffered 26,235 nets of the
 # r08 database for 425 slew and 42 capacitance misses.
+# The margins are wider than at placement because this extraction uses the
+# flow's nominal rules, while sign-off extracts with maximum RC at ss. With
+# 10% here, run r13 read 617 slew pins in the flow and 1,470 in sign-off,
+# 948 of those between 1.0 and 1.1 ns.
+set eco_slew_margin 25
+set eco_cap_margin 20
+
 proc repair_routed {before} {
-    global max_slew_margin max_cap_margin eco_setup_repair_margin eco_setup_repair_passes
+    global eco_slew_margin eco_cap_margin eco_setup_repair_margin eco_setup_repair_passes
     global eco_setup_repair_tns route_repair_utilization eco_hold_repair_margin hold_buffer_percent
     set block [ord::get_db_block]
-    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_repair_margin -max_passes $eco_setup_repair_passes \
         -repair_tns $eco_setup_repair_tns -max_utilization $route_repair_utilization
     repair_timing -hold -hold_margin $eco_hold_repair_margin -allow_setup_violations \
@@ -234,6 +241,101 @@ detailed_route -output_drc $out_dir/drc_second.rpt -verbose 1
 # round left 4 nets, two of them with none), so this pass takes up to three
 # rounds and stops at the first clean check.
 antenna_rounds $out_dir second 3
+
+# Repeaters on what the diode rounds leave
+# A sink that already has every diode that fits (GRT-0243, runs r11 to r13:
+# one SRAM input) gets a buffer beside it. The long wire then ends on the
+# buffer's input, where a diode round can still add diodes, and the sink's
+# own wire is a few microns long.
+set antenna_repeater_cell sky130_fd_sc_hd__buf_4
+set antenna_repeater_offset 15.0
+
+proc antenna_sinks {report} {
+    set sinks {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst term]} { dict set sinks "$inst/$term" [list $net $inst $term] }
+    }
+    close $channel
+    return [dict values $sinks]
+}
+
+# Just outside the macro edge that holds the pin, or on a standard cell's pin
+proc repeater_location {iterm} {
+    global antenna_repeater_offset macro_halo
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} { return [list $x $y] }
+    set box [$inst getBBox]
+    set gap [expr {$macro_halo + $antenna_repeater_offset}]
+    set edges [list \
+        [expr {$x - [$box xMin] / double($dbu)}] [list [expr {[$box xMin] / double($dbu) - $gap}] $y] \
+        [expr {[$box xMax] / double($dbu) - $x}] [list [expr {[$box xMax] / double($dbu) + $gap}] $y] \
+        [expr {$y - [$box yMin] / double($dbu)}] [list $x [expr {[$box yMin] / double($dbu) - $gap}]] \
+        [expr {[$box yMax] / double($dbu) - $y}] [list $x [expr {[$box yMax] / double($dbu) + $gap}]]]
+    set best {}
+    foreach {distance point} $edges {
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point] }
+    }
+    return [lindex $best 1]
+}
+
+proc antenna_repeaters {out_dir} {
+    global antenna_repeater_cell
+    set block [ord::get_db_block]
+    set sinks [antenna_sinks $out_dir/antenna_repeaters_before.rpt]
+    if {![llength $sinks]} return
+    global_route -start_incremental
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $antenna_repeater_cell]
+    set count 0
+    set touched {}
+    foreach sink $sinks {
+        lassign $sink net_name inst_name term_name
+        set iterm [$block findITerm $inst_name/$term_name]
+        if {$iterm eq "NULL"} { error "antenna repeater: no pin $inst_name/$term_name on $net_name" }
+        set net [$iterm getNet]
+        lassign [repeater_location $iterm] x y
+        set buffer [odb::dbInst_create $block $master antenna_repeater_$count]
+        set sink_net [odb::dbNet_create $block antenna_repeater_net_$count]
+        $iterm disconnect
+        $iterm connect $sink_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $sink_net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend touched $net $sink_net
+        puts "ECO: antenna repeater $count at $x $y for $inst_name/$term_name on $net_name"
+        incr count
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[string match antenna_repeater_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/drc_repeaters.rpt -verbose 1
+}
+
+if {[check_antennas -report_file $out_dir/antenna_repeaters_before.rpt] > 0} {
+    antenna_repeaters $out_dir
+    antenna_rounds $out_dir repeaters 2
+}
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Figures after the ECO

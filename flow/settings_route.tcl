@@ -27,7 +27,7 @@ set antenna_repair_rounds 2
 # ECO on the extracted detailed routes
 set eco_setup_repair_margin 0.05
 set eco_setup_repair_passes 20
-set eco_setup_repair_tns 20
+set eco_setup_repair_tns 100
 set eco_hold_repair_margin 0.05
 
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
