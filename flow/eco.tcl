@@ -142,7 +142,7 @@ proc antenna_rounds {out_dir tag rounds} {
         repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
         detailed_placement
         check_placement -verbose
-        detailed_route -output_drc $out_dir/drc_antenna_${tag}_$round.rpt -verbose 1
+        route_changed $out_dir/drc_antenna_${tag}_$round.rpt
     }
 }
 
@@ -181,41 +181,52 @@ global_route -start_incremental
 repair_routed $before
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
-# The detailed router can still stop with DRT-1010 (a non-orthogonal wire) on
-# nets that no check above flags (run r12: 138 errors on 116 nets). It names
-# them in this stage's log, so their wires are removed and the route is tried
-# once more. If that fails too, every signal net is routed again from its
-# guides.
-proc named_by_drt1010 {log_file} {
+# The detailed router can still stop on nets that no check above flags: with
+# DRT-1010, a non-orthogonal wire (run r12, 138 errors on 116 nets), or with
+# DRT-1231, a pin without an access point on a cell that the repair did not
+# touch (run r14). Both name the net or pin in this stage's log, so those nets
+# lose their wires and the route is tried once more. If that fails too, every
+# signal net is routed again from its guides.
+proc nets_in_route_errors {log_file offset} {
+    set block [ord::get_db_block]
     set nets {}
     if {[catch {open $log_file} channel]} { return $nets }
+    seek $channel $offset
     foreach line [split [read $channel] \n] {
         if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
-            set net [[ord::get_db_block] findNet $name]
+            set net [$block findNet $name]
             if {$net ne "NULL"} { dict set nets $name $net }
+        } elseif {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
         }
     }
     close $channel
     return [dict values $nets]
 }
 
-if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-    set named [named_by_drt1010 $out_dir/eco.log]
-    puts "incremental detailed route failed ($message), [llength $named] nets named by DRT-1010 routed again"
+proc route_changed {report} {
+    global out_dir
+    set log_file $out_dir/eco.log
+    set offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    set named [nets_in_route_errors $log_file $offset]
+    puts "incremental detailed route failed ($message), [llength $named] nets named in its errors"
     foreach net $named {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    if {![llength $named] || [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-        puts "incremental detailed route failed again ($message), routing every signal net from its guides"
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    if {[llength $named] && ![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    puts "routing every signal net from its guides ($message)"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    detailed_route -output_drc $report -verbose 1
 }
+
+route_changed $out_dir/drc.rpt
 write_db $out_dir/routed.odb
 
 # Antennas left on the rerouted nets
@@ -235,7 +246,7 @@ set before [cell_snapshot]
 global_route -start_incremental
 repair_routed $before
 global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
-detailed_route -output_drc $out_dir/drc_second.rpt -verbose 1
+route_changed $out_dir/drc_second.rpt
 
 # Each round's route can leave new long wires without a diode (run r10: one
 # round left 4 nets, two of them with none), so this pass takes up to three
@@ -329,7 +340,7 @@ proc antenna_repeaters {out_dir} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -output_drc $out_dir/drc_repeaters.rpt -verbose 1
+    route_changed $out_dir/drc_repeaters.rpt
 }
 
 if {[check_antennas -report_file $out_dir/antenna_repeaters_before.rpt] > 0} {
