@@ -2,7 +2,19 @@ source flow/settings.tcl
 set out_dir $build_dir/eco
 set final_dir $build_dir/final
 
-read_db $build_dir/route/$design.odb
+# A detailed route that stops with an error leaves the router unusable in its
+# session: in run r14 the retry began with the failed attempt's 13,247
+# violations, and the full route after it stalled at 17,000. So the stage
+# writes the database at such a failure and a fresh session of this script
+# takes it up from that route (ECO_RESUME names it).
+set resume_at [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+set stage_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out_dir/eco.log"}]
+
+if {$resume_at eq ""} {
+    read_db $build_dir/route/$design.odb
+} else {
+    read_db $out_dir/resume_$resume_at.odb
+}
 source flow/libraries.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
@@ -142,51 +154,54 @@ proc antenna_rounds {out_dir tag rounds} {
         repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
         detailed_placement
         check_placement -verbose
-        route_changed $out_dir/drc_antenna_${tag}_$round.rpt
+        route_changed antenna $out_dir/drc_antenna_${tag}_$round.rpt
     }
 }
 
-# Parasitics of the routed wires
-extract_routes $out_dir/$design.spef
-
+# Session setup
+# The diode placer ignores padding, and the detailed placer gives each diode's
+# neighbours their sites back.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
-    > $out_dir/setup_before.rpt
-
-# Cells before the repair
-set before [cell_snapshot]
-
-# Diodes on the nets that the detailed routes leave over the antenna ratio
-# The diode placer ignores padding, and the detailed placer below gives each
-# diode's neighbours their sites back.
 set_placement_padding -global -right 0
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set violations [check_antennas -report_file $out_dir/antenna_before.rpt]
-puts "antenna nets before the ECO: $violations"
-if {$violations > 0} {
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
-}
-
-# Repair on the extracted wires
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-repair_routed $before
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+if {$resume_at eq ""} {
+    # Parasitics of the routed wires
+    extract_routes $out_dir/$design.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+        > $out_dir/setup_before.rpt
+    set before [cell_snapshot]
+
+    # Diodes on the nets that the detailed routes leave over the antenna ratio
+    set violations [check_antennas -report_file $out_dir/antenna_before.rpt]
+    puts "antenna nets before the ECO: $violations"
+    if {$violations > 0} {
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
+    }
+
+    # Repair on the extracted wires
+    global_route -start_incremental
+    repair_routed $before
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+}
 
 # The detailed router can still stop on nets that no check above flags: with
 # DRT-1010, a non-orthogonal wire (run r12, 138 errors on 116 nets), or with
 # DRT-1231, a pin without an access point on a cell that the repair did not
-# touch (run r14). Both name the net or pin in this stage's log, so those nets
-# lose their wires and the route is tried once more. If that fails too, every
-# signal net is routed again from its guides.
+# touch (run r14). Both name the net or pin in the log, so those nets lose
+# their wires and the route is tried once more in a fresh session. If that
+# fails too, a third session routes every signal net again from its guides.
+# The first and second repair routes resume so; the small routes of the
+# antenna rounds retry in their own session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
     set nets {}
@@ -205,48 +220,92 @@ proc nets_in_route_errors {log_file offset} {
     return [dict values $nets]
 }
 
-proc route_changed {report} {
-    global out_dir
-    set log_file $out_dir/eco.log
-    set offset [expr {[file exists $log_file] ? [file size $log_file] : 0}]
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
-    set named [nets_in_route_errors $log_file $offset]
-    puts "incremental detailed route failed ($message), [llength $named] nets named in its errors"
-    foreach net $named {
+proc destroy_wires {nets} {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc route_changed {tag report} {
+    global out_dir resume_at stage_log
+    set every 0
+    if {$resume_at eq $tag} {
+        set resume_at ""
+        set channel [open $out_dir/resume_$tag.nets]
+        set names [string trim [read $channel]]
+        close $channel
+        if {$names eq "*"} {
+            set every 1
+            destroy_wires [signal_nets]
+        } else {
+            set nets {}
+            foreach name $names {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net ne "NULL"} { lappend nets $net }
+            }
+            destroy_wires $nets
+        }
+        puts "ECO: resumed at route $tag, [expr {$every ? {every signal net} : "[llength $names] nets"}] routed again"
+    }
+    set offset [expr {[file exists $stage_log] ? [file size $stage_log] : 0}]
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    if {$every} { error "detailed route $tag failed with every signal net routed again ($message)" }
+    set named [nets_in_route_errors $stage_log $offset]
+    puts "incremental detailed route $tag failed ($message), [llength $named] nets named in its errors"
+
+    if {$tag in {first second}} {
+        set retried [expr {[info exists ::env(ECO_NAMED_TRIED)] && $::env(ECO_NAMED_TRIED) eq $tag}]
+        set channel [open $out_dir/resume_$tag.nets w]
+        puts $channel [expr {[llength $named] && !$retried ? [lmap net $named { $net getName }] : "*"}]
+        close $channel
+        write_db $out_dir/resume_$tag.odb
+        set ::env(ECO_RESUME) $tag
+        set ::env(ECO_LOG) $out_dir/eco_resume_${tag}_[expr {$retried ? "every" : "named"}].log
+        set ::env(ECO_NAMED_TRIED) $tag
+        exec openroad -threads [thread_count] -no_init -no_splash -exit flow/eco.tcl >& $::env(ECO_LOG)
+        puts "ECO: the session resumed at route $tag finished the stage"
+        exit 0
+    }
+
+    destroy_wires $named
     if {[llength $named] && ![catch {detailed_route -output_drc $report -verbose 1} message]} return
     puts "routing every signal net from its guides ($message)"
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    destroy_wires [signal_nets]
     detailed_route -output_drc $report -verbose 1
 }
 
-route_changed $out_dir/drc.rpt
-write_db $out_dir/routed.odb
+if {$resume_at in {"" first}} {
+    route_changed first $out_dir/drc.rpt
+    write_db $out_dir/routed.odb
 
-# Antennas left on the rerouted nets
-antenna_rounds $out_dir first $antenna_repair_rounds
+    # Antennas left on the rerouted nets
+    antenna_rounds $out_dir first $antenna_repair_rounds
 
-# Second repair on the final routes
-# The full route from the guides and the diodes of the antenna rounds change
-# the wires that the first repair was judged on (run r09: 980 diodes after the
-# repair, up to 20 on one slow net). A fresh extraction is repaired once more,
-# and the changed nets are routed incrementally in this session, where the
-# router reads its own wires without DRT-1010.
-extract_routes $out_dir/${design}_second.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_second.rpt
-set before [cell_snapshot]
-global_route -start_incremental
-repair_routed $before
-global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
-route_changed $out_dir/drc_second.rpt
+    # Second repair on the final routes
+    # The full route from the guides and the diodes of the antenna rounds change
+    # the wires that the first repair was judged on (run r09: 980 diodes after the
+    # repair, up to 20 on one slow net). A fresh extraction is repaired once more,
+    # and the changed nets are routed incrementally in this session, where the
+    # router reads its own wires without DRT-1010.
+    extract_routes $out_dir/${design}_second.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_second.rpt
+    set before [cell_snapshot]
+    global_route -start_incremental
+    repair_routed $before
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
+}
+route_changed second $out_dir/drc_second.rpt
 
 # Each round's route can leave new long wires without a diode (run r10: one
 # round left 4 nets, two of them with none), so this pass takes up to three
@@ -340,7 +399,7 @@ proc antenna_repeaters {out_dir} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    route_changed $out_dir/drc_repeaters.rpt
+    route_changed repeaters $out_dir/drc_repeaters.rpt
 }
 
 if {[check_antennas -report_file $out_dir/antenna_repeaters_before.rpt] > 0} {
