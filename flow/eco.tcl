@@ -93,12 +93,13 @@ proc diagonal_nets {} {
 # cell are removed, so that the incremental route takes them again.
 # No gain buffering here: with it, repair_design rebuffered 26,235 nets of the
 # r08 database for 425 slew and 42 capacitance misses.
-# The margins are wider than at placement because this extraction uses the
-# flow's nominal rules, while sign-off extracts with maximum RC at ss. With
-# 10% here, run r13 read 617 slew pins in the flow and 1,470 in sign-off,
-# 948 of those between 1.0 and 1.1 ns.
-set eco_slew_margin 25
-set eco_cap_margin 20
+# This extraction uses the flow's nominal rules, while sign-off extracts with
+# maximum RC at ss (run r13: 617 slew pins in the flow, 1,470 in sign-off, 948
+# of those between 1.0 and 1.1 ns). Margins of 25% and 20% changed 9,540
+# cells in run r15, and the incremental global route of the 12,262 nets on
+# them had not ended after 50 minutes, so the margins stay at 10%.
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 proc repair_routed {before} {
     global eco_slew_margin eco_cap_margin eco_setup_repair_margin eco_setup_repair_passes
