@@ -151,3 +151,33 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - clean
      - not measured
+   * - ``r14-r15-clean-runs`` (r14)
+     - 1f1c5cd
+     - ECO stage, stopped in its full route after ``DRT-1231``
+     - 56,689
+     - -0.993 (global route)
+     - not measured
+     - +0.058 (global route)
+     - 0
+     - not run
+     - not measured
+   * - ``r14-r15-clean-runs`` (r15)
+     - 6b1fe65 (clean checkout, see record)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,557
+     - -3.446
+     - -352.7
+     - +0.072
+     - 0
+     - clean
+     - 0.98
+   * - ``r16-output-registers``
+     - f092901 with a ``place.tcl`` change
+     - global route, stopped on overflow
+     - 56,557
+     - not measured
+     - not measured
+     - not measured
+     - 845
+     - not run
+     - not measured
