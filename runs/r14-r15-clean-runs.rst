@@ -106,8 +106,8 @@ error and resume the stage in a fresh session (``ECO_RESUME``), with the
 named nets' wires removed, or every signal wire on a second failure. In a
 fresh session on r14's replayed database, with ``net2019``'s wire removed,
 the same route passed the point of the error and went from 41,602 to 3,327
-violations in its first seven passes. It had not finished when this record
-was written. r15 routed without an error, so the resume itself has not run
+violations in its first seven passes and to 3,012 after nine, where it was
+stopped unfinished to free the cores. r15 routed without an error, so the resume itself has not run
 in a full run yet.
 
 r15's ECO stage
