@@ -22,17 +22,24 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 # Extraction of the routed wires into every corner
 # extract_parasitics drops the router's patch wires from the database that it
 # works on, which left 2,841 met3 minimum-area misses in run r11's final
-# database. It therefore runs on a copy in a session of its own, and this
-# session keeps every wire. One set of extraction rules serves both corners.
+# database. It therefore runs on a copy, in a session of its own for each
+# corner, and this session keeps every wire. Each corner's SPEF is named
+# after the given one (vdfll.spef gives vdfll_ss.spef and vdfll_ff.spef).
 proc extract_routes {spef} {
     global corners
-    set copy [file rootname $spef].odb
+    set base [file rootname $spef]
+    set copy $base.odb
     write_db $copy
     set ::env(EXTRACT_ODB) $copy
-    set ::env(EXTRACT_SPEF) $spef
-    exec openroad -threads [thread_count] -no_init -no_splash -exit flow/extract.tcl >& [file rootname $spef].log
+    set jobs {}
+    foreach corner $corners {
+        set ::env(EXTRACT_CORNER) $corner
+        set ::env(EXTRACT_SPEF) ${base}_$corner.spef
+        lappend jobs [open "|openroad -threads [expr {max(1, [thread_count] / [llength $corners])}] -no_init -no_splash -exit flow/extract.tcl >& ${base}_$corner.log" r]
+    }
+    foreach job $jobs { close $job }
     file delete $copy
-    foreach corner $corners { read_spef -corner $corner $spef }
+    foreach corner $corners { read_spef -corner $corner ${base}_$corner.spef }
 }
 
 # Master, location and pin nets of every cell
@@ -93,11 +100,12 @@ proc diagonal_nets {} {
 # cell are removed, so that the incremental route takes them again.
 # No gain buffering here: with it, repair_design rebuffered 26,235 nets of the
 # r08 database for 425 slew and 42 capacitance misses.
-# This extraction uses the flow's nominal rules, while sign-off extracts with
-# maximum RC at ss (run r13: 617 slew pins in the flow, 1,470 in sign-off, 948
-# of those between 1.0 and 1.1 ns). Margins of 25% and 20% changed 9,540
-# cells in run r15, and the incremental global route of the 12,262 nets on
-# them had not ended after 50 minutes, so the margins stay at 10%.
+# Up to run r16 the extraction here used the platform's nominal rules while
+# sign-off extracts with maximum RC at ss (run r13: 617 slew pins in the flow,
+# 1,470 in sign-off, 948 of those between 1.0 and 1.1 ns). Wider margins were
+# no cure: 25% and 20% changed 9,540 cells in run r15, and the incremental
+# global route of the 12,262 nets on them had not ended after 50 minutes. The
+# extraction now takes the kit's corner rules, so the margins stay at 10%.
 set eco_slew_margin 10
 set eco_cap_margin 10
 

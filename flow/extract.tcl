@@ -1,7 +1,6 @@
-# Parasitics of a routed database, for the ECO stage
+# Parasitics of a routed database at one corner, for the ECO stage
 source flow/settings.tcl
+source flow/extraction.tcl
 read_db $::env(EXTRACT_ODB)
-
-define_process_corner -ext_model_index 0 ss
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner $::env(EXTRACT_CORNER)
 write_spef $::env(EXTRACT_SPEF)

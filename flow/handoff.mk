@@ -3,7 +3,7 @@
 
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_RUN ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-HANDOFF_SCRIPTS := flow/settings.tcl flow/libraries.tcl $(FLOW_BUILD)/final/vdfll.odb
+HANDOFF_SCRIPTS := flow/settings.tcl flow/extraction.tcl flow/libraries.tcl $(FLOW_BUILD)/final/vdfll.odb
 HANDOFF_VIEWS := $(HANDOFF)/vdfll.gds $(HANDOFF)/vdfll.lef $(HANDOFF)/vdfll.pins $(HANDOFF)/vdfll.v $(HANDOFF)/vdfll_pg.v \
     $(foreach corner,ss ff,$(HANDOFF)/vdfll_$(corner).lib $(HANDOFF)/vdfll_$(corner).spef \
         $(HANDOFF)/vdfll_func_$(corner).sdc $(HANDOFF)/vdfll_shift_$(corner).sdc) \

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/extraction.tcl
 set corner $::env(HANDOFF_CORNER)
 set corners $corner
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
@@ -12,12 +13,10 @@ read_db $build_dir/final/$design.odb
 source flow/libraries.tcl
 
 # Parasitics of this corner
-# The platform has one set of extraction rules, which serves both corners.
 # The functional session extracts, the shift session reads its SPEF.
 set spef $out_dir/${design}_$corner.spef
 if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corner $corner
     write_spef $spef
 }
 read_spef $spef

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/extraction.tcl
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "ss"}]
 set corners $corner
 set odb_file $build_dir/final/$design.odb
@@ -9,8 +10,7 @@ read_db $odb_file
 source flow/libraries.tcl
 
 # Parasitics from the routed wires
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner $corner
 write_spef $out_dir/$design.$corner.spef
 read_spef $out_dir/$design.$corner.spef
 set wires "routed and extracted"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/extraction.tcl
 set corner $::env(COMPARE_CORNER)
 set corners $corner
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/final/$design.odb"}]
@@ -8,8 +9,7 @@ read_db $odb_file
 source flow/libraries.tcl
 
 # Parasitics extracted afresh, not read from the hand-off SPEF
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner $corner
 write_spef [file rootname $out_file].spef
 read_spef [file rootname $out_file].spef
 
