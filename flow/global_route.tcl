@@ -42,9 +42,15 @@ foreach {layer adjustment} $global_route_adjustments {
 
 set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# Resistance-aware layer assignment. Without it the router gave long nets to
+# met1 and met2, at 2.7 times the sheet resistance of met3 and met4, and the
+# first estimate of run r15's tree read -6.815 ns of setup slack; with it and
+# the worst tenth of the nets ranked by their placement slack, the same tree
+# read -1.553 ns (trial r17). Ranking alone changed nothing.
 file delete -force $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
+estimate_parasitics -placement
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out_dir/congestion.rpt \
-    -allow_congestion -verbose
+    -critical_nets_percentage $global_route_critical_percent -resistance_aware -allow_congestion -verbose
 
 # Congestion map
 # Each pixel is one gcell, coloured by the fullest of its signal layers, from
@@ -146,7 +152,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out_dir/congestion_repair.rpt \
-    -allow_congestion
+    -critical_nets_percentage $global_route_critical_percent -resistance_aware -allow_congestion
 if {[file exists $out_dir/congestion_repair.rpt] && [regexp {violation type:} [read [open $out_dir/congestion_repair.rpt]]]} {
     error "global route overflows after timing repair, see $out_dir/congestion_repair.rpt"
 }

@@ -12,6 +12,9 @@ set global_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # run r05. In run r07, 35 gcells still overflowed by one after thirty.
 set global_route_iterations 60
 
+# Share of nets, by worst slack, that the global router ranks first
+set global_route_critical_percent 10
+
 # Timing repair on the global routes
 set route_setup_repair_margin 0.1
 set route_setup_repair_passes 40
