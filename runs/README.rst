@@ -181,3 +181,23 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 845
      - not run
      - not measured
+   * - ``r17-global-route-layers`` (r17a)
+     - c8b3add with a ``global_route.tcl`` change, on r15's tree
+     - first global route, stopped
+     - 56,557
+     - -6.815 (global route, before repair)
+     - not measured
+     - +0.021 (global route, before repair)
+     - 0
+     - not run
+     - not measured
+   * - ``r17-global-route-layers`` (r17b)
+     - c8b3add with the change kept in f5af776, on r15's tree
+     - global route stage
+     - 56,557
+     - -0.753 (global route)
+     - not measured
+     - +0.082 (global route)
+     - 0
+     - not run
+     - not measured
