@@ -30,14 +30,13 @@ proc extract_routes {spef} {
     set base [file rootname $spef]
     set copy $base.odb
     write_db $copy
-    set ::env(EXTRACT_ODB) $copy
-    set jobs {}
+    set threads [expr {max(1, [thread_count] / [llength $corners])}]
+    set jobs ""
     foreach corner $corners {
-        set ::env(EXTRACT_CORNER) $corner
-        set ::env(EXTRACT_SPEF) ${base}_$corner.spef
-        lappend jobs [open "|openroad -threads [expr {max(1, [thread_count] / [llength $corners])}] -no_init -no_splash -exit flow/extract.tcl >& ${base}_$corner.log" r]
+        append jobs "EXTRACT_ODB=$copy EXTRACT_CORNER=$corner EXTRACT_SPEF=${base}_$corner.spef " \
+            "openroad -threads $threads -no_init -no_splash -exit flow/extract.tcl > ${base}_$corner.log 2>&1 & "
     }
-    foreach job $jobs { close $job }
+    exec bash -c "$jobs status=0; for job in \$(jobs -p); do wait \$job || status=1; done; exit \$status"
     file delete $copy
     foreach corner $corners { read_spef -corner $corner ${base}_$corner.spef }
 }
