@@ -197,9 +197,12 @@ if {$resume_at eq ""} {
     }
 
     # Repair on the extracted wires
+    # The incremental routes assign layers as the global route stage does. In
+    # run r18 they did not, and the first repair route of 5,886 nets took the
+    # worst setup slack from -1.516 ns after repair to -3.428 ns.
     global_route -start_incremental
     repair_routed $before
-    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
 
 # The detailed router can still stop on nets that no check above flags: with
@@ -311,7 +314,7 @@ if {$resume_at in {"" first}} {
     set before [cell_snapshot]
     global_route -start_incremental
     repair_routed $before
-    global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
 route_changed second $out_dir/drc_second.rpt
 
@@ -363,7 +366,7 @@ proc repeater_location {iterm} {
 }
 
 proc antenna_repeaters {out_dir} {
-    global antenna_repeater_cell
+    global antenna_repeater_cell global_route_critical_percent
     set block [ord::get_db_block]
     set sinks [antenna_sinks $out_dir/antenna_repeaters_before.rpt]
     if {![llength $sinks]} return
@@ -406,7 +409,7 @@ proc antenna_repeaters {out_dir} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
+    global_route -end_incremental -critical_nets_percentage $global_route_critical_percent -resistance_aware
     route_changed repeaters $out_dir/drc_repeaters.rpt
 }
 
