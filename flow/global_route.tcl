@@ -42,11 +42,11 @@ foreach {layer adjustment} $global_route_adjustments {
 
 set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
-# Resistance-aware layer assignment. Without it the router gave long nets to
-# met1 and met2, at 2.7 times the sheet resistance of met3 and met4, and the
-# first estimate of run r15's tree read -6.815 ns of setup slack; with it and
-# the worst tenth of the nets ranked by their placement slack, the same tree
-# read -1.553 ns (trial r17). Ranking alone changed nothing.
+# Resistance-aware layer assignment. Without it the first estimate of run
+# r15's tree read -6.815 ns of setup slack, led by long nets on met1 and met2
+# (2.7 times the sheet resistance of met3 and met4). With it and the worst
+# tenth of the nets ranked by their placement slack, the same tree read
+# -1.553 ns (trial r17). Ranking alone changed nothing.
 file delete -force $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 estimate_parasitics -placement
 global_route -congestion_iterations $global_route_iterations -congestion_report_file $out_dir/congestion.rpt \

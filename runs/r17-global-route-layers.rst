@@ -61,10 +61,11 @@ change to ``flow/global_route.tcl`` at c8b3add, on 8 threads:
 The worst path of r17b's first route is no longer the lane's multiplicand but
 the correlator's carry (``seq.ctx_ch[2]_reg`` to ``corr.carry_reg``), a
 one-cycle loop that the placement estimate had at +0.155 ns. Our reading is
-that the router had been assigning long nets to met1 and met2, whose sheet
-resistance (0.125 ohm) is 2.7 times that of met3 and met4 (0.047 ohm), and
-that resistance-aware assignment moves the long, critical ones up. We did
-not count the nets by layer to confirm it.
+that the router had been assigning long, critical nets to met1 and met2,
+whose sheet resistance (0.125 ohm) is 2.7 times that of met3 and met4 (0.047
+ohm), and that resistance-aware assignment moves them up. We did not count
+the nets by layer to confirm it, and in run r18 the detailed route's totals
+by layer barely moved.
 
 The change is kept in ``flow/global_route.tcl`` with the ranking (the ranking
 alone does nothing here, but the resistance-aware assignment was measured
