@@ -20,9 +20,9 @@ release commit differs from 33db9fe only in documents, pictures, the run
 table, the list of open items and the sign-off record
 (``runs/signoff.csv``), so a clean build of it gives the same database. The run is described in the run record
 ``r09-eco-release``. Release 1.0 is commit 8d25c5c. Later commits change
-the ECO stage, the clock tree's leaves and parts of the RTL (run records
-``r10-eco-second-repair`` to ``r16-output-registers``) and are not part of
-it.
+the ECO stage, the clock tree's leaves, the global route, the extraction
+rules and parts of the RTL (run records ``r10-eco-second-repair`` to
+``r18-resistance-aware-run``) and are not part of it.
 
 Contents
 ========

@@ -201,3 +201,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - not run
      - not measured
+   * - ``r18-resistance-aware-run``
+     - 62fff0d (clean checkout, see record)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,557
+     - -2.305
+     - -90.1
+     - +0.066
+     - 0
+     - clean
+     - 0.97
