@@ -169,8 +169,11 @@ columns and back east, 6.3 mm for a half-perimeter of 625 um).
 So the resistance-aware layers removed the resistive part of r15's misses
 (the first global route's estimate went from -6.815 to -1.553 ns), and what
 is left are detours. The gaps between the upper-tier macros, the only ways
-between the channels and the north band, ran 90 to 96% full on met2 and
-met4 in r15, and repair buffers are placed in them and beyond them. The
+between the channels and the north band, are as full as in r15: at
+y = 1,000 um the global route used 448 of 465 met2 tracks and 219 of 232
+met4 tracks between cov2 and cov3 (r15: 448 and 217), and 432 and 216
+between dump1 and cov2. The final routes cross that line there 395 and 360
+times. Repair buffers are placed in the gaps and beyond them. The
 next changes are, in order: the ECO's incremental routes with the same
 options (02de6af), repair buffers kept to the side of the macro tier that
 their net's sinks are on, and less traffic through the upper tier (the MAC
