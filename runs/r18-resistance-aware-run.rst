@@ -172,8 +172,8 @@ is left are detours. The gaps between the upper-tier macros, the only ways
 between the channels and the north band, are as full as in r15: at
 y = 1,000 um the global route used 448 of 465 met2 tracks and 219 of 232
 met4 tracks between cov2 and cov3 (r15: 448 and 217), and 432 and 216
-between dump1 and cov2. The final routes cross that line there 395 and 360
-times. Repair buffers are placed in the gaps and beyond them. The
+between dump1 and cov2. In the final routes 400 nets cross y = 1,100 um
+between cov2 and cov3 (r15: 392). Repair buffers are placed in the gaps and beyond them. The
 next changes are, in order: the ECO's incremental routes with the same
 options (02de6af), repair buffers kept to the side of the macro tier that
 their net's sinks are on, and less traffic through the upper tier (the MAC
