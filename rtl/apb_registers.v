@@ -111,6 +111,8 @@ module apb_registers (
     wire core_up;
 
     wire cfg_ack;
+    wire core_pending;
+    wire core_pending_p;
     wire stat_req;
     wire [STAT_BITS-1:0] stat_held_word;
 
@@ -122,6 +124,15 @@ module apb_registers (
         .rst_n (rst_n),
         .d     (core_rst_n),
         .q     (core_up)
+    );
+
+    // A core reset that ends while presetn is still low is not seen by
+    // core_state_sync, so the core's own pending flag also starts a transfer.
+    synchronizer core_pending_sync (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (core_pending),
+        .q     (core_pending_p)
     );
 
     synchronizer cfg_ack_sync (
@@ -247,7 +258,7 @@ module apb_registers (
         end else if (cfg_req) begin
             if (cfg_ack_p)
                 cfg_req <= 1'b0;
-        end else if (!cfg_ack_p && (cfg_send || write_done)) begin
+        end else if (!cfg_ack_p && (cfg_send || write_done || core_pending_p)) begin
             cfg_req  <= 1'b1;
             cfg_send <= 1'b0;
         end
@@ -313,26 +324,29 @@ module apb_registers (
     // Configuration capture
     reg                cfg_ack_q;
     reg                pending_q;
-    reg [1:0]          commit;
+    reg [2:0]          commit;
     reg [CFG_BITS-1:0] cfg_new;
     reg [CFG_BITS-1:0] cfg_q;
 
     wire capture = cfg_req_c & ~cfg_ack_q;
 
     // presetn clears the held word at once, but reaches us only through a
-    // synchronizer. A captured word is therefore committed two cycles later,
-    // and only if the pclk side stayed out of reset all that time, so a
-    // presetn that meets a transfer in flight leaves the old configuration.
+    // synchronizer whose input has the same delay bound as the word. A reset
+    // that clears the word before the capture edge is seen by the
+    // synchronizer's first flop one edge later at the latest, so the captured
+    // word is committed three cycles later, and only if the pclk side stayed
+    // out of reset all that time. A presetn that meets a transfer in flight
+    // then leaves the old configuration.
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             cfg_ack_q <= 1'b0;
             pending_q <= 1'b1;
-            commit    <= 2'b00;
+            commit    <= 3'b000;
             cfg_q     <= CFG_RESET;
         end else begin
             cfg_ack_q <= cfg_req_c;
-            commit    <= {commit[0] & apb_up_c, capture & apb_up_c};
-            if (commit[1] & apb_up_c) begin
+            commit    <= {commit[1:0] & {2{apb_up_c}}, capture & apb_up_c};
+            if (commit[2] & apb_up_c) begin
                 pending_q <= 1'b0;
                 cfg_q     <= cfg_new;
             end
@@ -351,7 +365,8 @@ module apb_registers (
             cfg_q_drift, cfg_carr_gain, cfg_p_init_pos, cfg_p_init_vel,
             cfg_p_init_bias, cfg_p_init_drift} = cfg_q;
 
-    assign cfg_pending = pending_q;
+    assign cfg_pending  = pending_q;
+    assign core_pending = pending_q;
 
     // Status hold
     reg                 stat_req_q;

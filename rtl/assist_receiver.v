@@ -5,6 +5,7 @@
 module assist_receiver (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         run_start,
     input  wire [63:0]  s_tdata,
     input  wire         s_tvalid,
     input  wire         s_tlast,
@@ -111,7 +112,9 @@ module assist_receiver (
             if (commit)
                 staged <= 1'b1;
 
-            if (reject && rejects != 16'hFFFF)
+            if (run_start)
+                rejects <= 16'd0;
+            else if (reject && rejects != 16'hFFFF)
                 rejects <= rejects + 16'd1;
 
             if (pop) begin

@@ -197,17 +197,12 @@ module residual_packer (
         test_length <= walk_length;
     end
 
-    // Interval age tests as compares against the start block
-    // An age of chain_q - start below 32 equals L - 1 exactly when the start
-    // is chain_q + 1 - L, and ages 0 to 2 are starts of chain_q less 0 to 2.
-    // We split the closing start at bit 5, where L only reaches through a
-    // borrow, so the wide parts are formed from chain_q alone.
-    wire [15:0] chain_next  = chain_q + 16'd1;
-    wire [10:0] chain_high  = chain_next[15:5] - 11'd1;
-    wire [5:0]  close_low   = {1'b0, chain_next[4:0]} - {1'b0, test_length};
-    wire        close_high  = close_low[5] ? (test_start[15:5] == chain_high) :
-                                             (test_start[15:5] == chain_next[15:5]);
-    wire        close_now   = close_high & (test_start[4:0] == close_low[4:0]);
+    // Interval age tests. An interval closes once N - s + 1 reaches L, so a
+    // length written below the blocks already summed closes it at once. A
+    // negative 16-bit age is a start that lies ahead of the chain.
+    wire [15:0] close_age   = chain_q - test_start;
+    wire        close_now   = ~close_age[15] &
+                              ((close_age[14:5] != 10'd0) | (close_age[4:0] >= test_length - 5'd1));
     wire [15:0] chain_less1 = chain_q - 16'd1;
     wire [15:0] chain_less2 = chain_q - 16'd2;
     wire        age_0       = (look_start == chain_q);

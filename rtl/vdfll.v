@@ -343,6 +343,7 @@ module vdfll #(
     assist_receiver assist (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .run_start    (run_start),
         .s_tdata      (assist_tdata),
         .s_tvalid     (assist_tvalid),
         .s_tlast      (assist_tlast),

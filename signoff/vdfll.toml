@@ -161,8 +161,8 @@ reason = "four-phase request of the configuration crossing and acknowledge of th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb.cfg_ack_q_reg", "apb.stat_req_q_reg"]
-reason = "four-phase acknowledge of the configuration crossing and request of the status crossing, clk_core to pclk"
+from = ["apb.cfg_ack_q_reg", "apb.stat_req_q_reg", "apb.pending_q_reg"]
+reason = "four-phase acknowledge of the configuration crossing, request of the status crossing, and the core's configuration pending flag, clk_core to pclk"
 
 [[crossing]]
 scheme = "qualified"

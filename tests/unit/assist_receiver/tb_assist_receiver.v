@@ -19,7 +19,7 @@ module tb_assist_receiver;
     always #6.6665 clk = ~clk;
 
     assist_receiver dut (
-        .clk(clk), .rst_n(rst_n), .s_tdata(s_tdata), .s_tvalid(s_tvalid), .s_tlast(s_tlast),
+        .clk(clk), .rst_n(rst_n), .run_start(1'b0), .s_tdata(s_tdata), .s_tvalid(s_tvalid), .s_tlast(s_tlast),
         .s_tready(s_tready), .st_valid(st_valid), .st_type(st_type), .st_ch(st_ch),
         .st_block(st_block), .st_payload(st_payload), .st_ack(st_ack),
         .reject_count(reject_count)
