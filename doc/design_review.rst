@@ -301,7 +301,8 @@ runs, and changed the specification or the RTL.
      - serious
      - The product is formed from registers ahead of the read, and the loop's
        edges 3 and 4 hold the add and the saturation; the loop stays six
-       cycles, with one more stage of update latency (122 cycles an update).
+       cycles, with one more stage of update latency (about 145 cycles an
+       update at two lanes, measured at the ports).
      - matrix_array unit test with its pin checker; runs r03 and r04
    * - D8
      - The plan's clock spine along the north band with drops down the

@@ -120,6 +120,11 @@ test enable is tied to ``scan_en``.
      - 50 ns
      - 0.75 / 1.50 ns
 
+These are the sign-off rates, and the clocks may run at others. The crossings
+allow any practical ratio, and the millisecond schedule sets the lowest
+clk_core rate for a given clk_fe, which the specification gives (Bajada-VDFLL
+specification, Clocks, resets and modes).
+
 Hold uncertainty is 50 ps everywhere. Each clock is buffered inside the block
 from its port, so the chip sees one input pin per clock. The insertion delay
 by corner is given in two forms. The first is the arrival at the register
@@ -306,9 +311,10 @@ while any reset is held. Each reset must be held for at least:
      - 115.0 ns
 
 At power-up we start the three clocks, hold all resets for at least 298.1 ns
-and release them. The core then asks for a full configuration transfer, and
-the first APB access after ``presetn`` is held with wait states until the APB
-logic is out of reset. The engine starts once ``CTRL.RUN`` is written.
+and release them in any order. The core then asks for a full configuration
+transfer, and the first APB access after ``presetn`` is held with wait states
+until the APB logic is out of reset. The engine starts once ``CTRL.RUN`` is
+written.
 
 A reset of one domain alone is allowed at any time. ``rst_fe_n`` alone is a
 capture gap, which the core counts and recovers from. ``rst_core_n`` alone

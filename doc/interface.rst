@@ -139,12 +139,14 @@ address not listed, or a write to a read-only register, ends with PSLVERR and
 changes nothing (reads return 0). Accesses end with no wait state, except in
 the cases under Conflicts. The block decodes each transfer in its setup phase
 and answers in the access phase, so ``apb_penable`` is not read, and no
-register takes write data bits 31:30. Configuration registers sit in the pclk domain and
-are copied to the core by the configuration crossing. Status registers are
-copies of core values made by the status crossing and may be a few microseconds
-old. presetn clears the copies, so they read 0 after it until the first copy
-taken after presetn ends arrives, a few cycles later. No copy taken before or
-during presetn is shown after it.
+register takes write data bits 31:30. Bits that no field names read as 0.
+Configuration registers sit in the pclk domain and are copied to the core by
+the configuration crossing. Status registers are copies of core values made by
+the status crossing, which refreshes them on every round trip of its
+handshake. A copy is at most 12 pclk plus 8 clk_core cycles old (under 0.5 us
+at the nominal rates). presetn clears the copies, so they read 0 after it until
+the first copy taken after presetn ends arrives, a few cycles later. No copy
+taken before or during presetn is shown after it.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +292,17 @@ Counters saturate at 65,535 and clear on ``rst_core_n`` and when ``RUN`` rises.
 ``RUN`` rising clears the block number, the gap-free count and the counters,
 sets ``x`` to 0 and ``P`` to the diagonal of the ``P_INIT`` registers (each
 shifted left by 8), and starts the ring with the next word out of the FIFO.
-Channel hand-overs applied before ``RUN`` rose stay valid. ``RUN`` falling
-stops the engine once the running chain ends. The coherent lengths, enables and
-``REPLAYS`` are read once at the start of each live pass. The other registers
-take effect at their next use, so they should be changed with ``RUN`` at 0 when
-results must repeat exactly.
+Channel hand-overs applied before ``RUN`` rose stay valid. Their coherent
+intervals and replay floors restart at block 0, and their previous prompts are
+cleared. ``RUN`` falling stops the engine once the running chain ends. The
+coherent lengths, enables and ``REPLAYS`` are read once at the start of each
+live pass. The other registers take effect at their next use, so they should
+be changed with ``RUN`` at 0 when results must repeat exactly.
+
+A channel enabled again after one or more blocks with its ``CHAN_ENABLE`` bit
+at 0 needs a hand-over for the block at which it is enabled, because its
+context has not moved over the blocks it missed. Until then its results are not
+defined.
 
 Assistance packets
 ==================
@@ -356,7 +364,8 @@ the start of block ``B`` (see the specification's channel context) and its
 satellite's assisted rates, and sets ``carr_rate`` to ``carr_base``,
 ``code_rate`` to ``code_base`` and ``code_extra`` to 0 until the next epoch
 writes new words. It makes the channel valid, starts its coherent interval and
-its replay floor at ``B``, and clears its previous prompt.
+its replay floor at ``B``, and clears its previous prompt. ``RATES`` sets the
+bases only, and the words follow at the next epoch.
 
 A packet is discarded and ``ASSIST_REJECT_COUNT`` counted when its type is
 unknown, its channel is above 11, its length field is not the type's, or
@@ -407,7 +416,7 @@ schedule. When both buffers are waiting, the new packet is dropped and
        [23:0] ``z_carr`` (0 where the channel took no part)
    * - 17 to 28
      - channel ``k = beat - 17``: {``code_rate``, ``carr_rate``} written after
-       the epoch
+       the epoch (0 for a channel that is not valid)
    * - 29 to 32
      - {``P[2i+1][2i+1]``, ``P[2i][2i]``} for i = 0 to 3, after the epoch
 
@@ -450,4 +459,5 @@ Conflicts
      - held with wait states until the APB logic is out of reset, then served
    * - ``RUN`` written while a chain is running
      - rising takes effect at once only when stopped; falling stops after the
-       chain
+       chain, and ``RUN`` written back to 1 cancels the stop if its transfer
+       reaches the core before the chain ends

@@ -1,6 +1,6 @@
-=======================
+==========================
 Bajada-VDFLL specification
-=======================
+==========================
 
 Bajada-VDFLL is the vector delay- and frequency-locked tracking engine of an
 assisted GPS L1 C/A receiver. It captures 2-bit I/Q samples from the RF
@@ -112,11 +112,10 @@ At four lanes the block came to 57,002 cells, so ``LANES`` is 2, the value
 nearest the planned 40,000. The multipliers are larger than planned (about
 6,000 cells a lane with their operand and rounding logic), and the packer
 carries a second multiplier for the variances. The planned size of the block
-is therefore about 48,500 cells, within the locked ceiling of 80,000. At two
-lanes a scalar update takes about 106 cycles and one millisecond of work
-64,353 cycles in the bench workload. The pipeline stages added later for
-timing (run r03 onwards) bring the block to about 52,000 cells and the
-millisecond to 66,937 cycles.
+is therefore about 48,500 cells, within the locked ceiling of 80,000. Two
+lanes cost about 30 cycles a scalar update against four (see Cycle count).
+The pipeline stages added later for timing (run r03 onwards) bring the block
+to about 52,000 cells.
 
 The wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``,
 ``synchronizer`` and ``reset_synchronizer`` hold every macro, clock gate and
@@ -158,8 +157,8 @@ write and read pointers are 3-bit Gray counts, each passed to the other domain
 through a ``synchronizer``. The core side reads a word only when the
 synchronized write pointer shows it, so the data word itself is qualified by the
 pointer and needs no synchronizer. The core pops a word within four cycles of
-its arrival whether or not the engine runs (words are dropped while ``RUN`` is
-0), so the FIFO never fills.
+its arrival whether or not the engine runs (words are dropped while the engine
+is stopped), so the FIFO never fills.
 
 The write pointer is synchronized through three flops and the clk_fe reset
 state through two. A reset of clk_fe clears the write pointer at once, and the
@@ -190,7 +189,9 @@ block 0 and there is no gap. On a gap the partly written block is discarded
 complete block), the gap-free block count is cleared, every channel is marked
 invalid, and ``GAP_COUNT`` is incremented. An invalid channel takes part in no
 pass and no update until a new hand-over is applied to it. The gap is reported
-in the next result packet's flags.
+in the next result packet's flags. In a running chain, the gap takes effect at
+the next update, NCO word or replay pass. The exact point, and whether a block
+whose last word meets the gap completes, are free.
 
 The gap-free block count counts complete blocks since the engine started or
 since the last gap, saturating at 15. Replays reach back only over gap-free
@@ -355,7 +356,9 @@ Coherent sums
 
 Each channel has a coherent length ``L`` (1 to 20 blocks), an interval start
 block ``s`` and a base sum for each of the six taps. The interval closes at
-block ``N`` when ``N - s + 1 = L``. The block sums of the last four blocks are
+block ``N`` once ``N - s + 1 >= L``, with ``N - s`` taken as a 16-bit signed
+number, so a length written below the blocks already summed closes the interval
+at once. The block sums of the last four blocks are
 kept in dump0, in slot ``b mod 4``. At every epoch of the millisecond of block
 ``N`` the coherent sum of a tap is::
 
@@ -491,7 +494,7 @@ the set ``J``), residual ``z``, variance ``r`` and replica value ``y``::
     m      = s shifted to [2^23, 2^24): s << (23 - e), or s >> (e - 23)
     recip  = min(2^23 - 1, floor(2^46 / m))
     K[i]   = s24(rnd(Ph[i] * recip, e + 7))                              Q16
-    x[i]  += s32(rnd(K[i] * nu, xs))
+    x[i]   = s32(x[i] + s32(rnd(K[i] * nu, xs)))
     P[i][j] = s32(P[i][j] - rnd(K[i] * Ph[j], 8))                      all i, j
 
 ``c24`` clips to 24-bit signed, ``s24`` and ``s32`` saturate. The product
@@ -559,8 +562,8 @@ Millisecond schedule
 One millisecond starts when block ``N`` is complete.
 
 1. Staged assistance packets for block ``N`` are applied (see the interface
-   document), and the configuration is read once: enables, ``R``, coherent
-   lengths and the filter constants.
+   document), and the enables, ``R`` and the coherent lengths are read once.
+   The filter constants are read at each use within the chain.
 2. The time update runs on the matrix array while the live pass runs.
 3. The live pass correlates block ``N`` for the 12 channels from their contexts,
    which hold ``S(N)``. Each channel's end state ``S(N+1)`` is stored.
@@ -582,7 +585,8 @@ when the chain reaches ``F``.
 
 If block ``N+1`` completes while the chain of ``N`` is still running, that is an
 overrun: ``OVERRUN_COUNT`` is incremented, the replays not yet started are
-dropped, an epoch already running finishes, and the contexts are reloaded from
+dropped, an epoch already running finishes, a replay whose pass has begun
+finishes with its epoch, and the contexts are reloaded from
 the stored ``S(N+1)`` before the live pass over ``N+1``. Only complete epochs
 are kept, so the filter state is that of the last finished epoch.
 
@@ -590,20 +594,23 @@ Cycle count
 -----------
 
 A pass lasts 12 x (1,024 + 13) plus a closing store of 6 cycles, 12,450
-cycles in all. The packer's work on channel 11 adds up to about 170 cycles. A
-scalar update takes 76 cycles with four lanes and 106 with two, and the NCO
-words and the result packet add about 300 cycles to an epoch. With three
-replays one millisecond of work is four passes and four epochs: the bench
-workload measured 61,545 cycles at four lanes and 64,353 at two before the
-matrix array was re-pipelined for timing, 66,937 at two lanes after it,
-66,941 once the correlator's ring samples took a stage of their own, and
-66,945 once the packer's block sum took a register, within the 75,000 cycles
-of a millisecond.
+cycles in all. The packer's work on channel 11 adds up to about 170 cycles.
 
-The bench figure ``ms_cycles`` counts the clk_core cycles from the cycle in
-which the last word of block ``N`` leaves the sample FIFO to the last beat of the
-result packet of that millisecond's final epoch, with 12 channels and three
-replays. Its goal is at most 75,000.
+The other figures were measured at the ports from the spacing of replay
+packets. A replay pass and its epoch with no update take 13,331 cycles at two
+lanes and 13,289 at four, so the epoch, with the packer's work on channel 11,
+adds about 880 cycles to its pass at two lanes and 840 at four. A scalar
+update takes about 145 cycles at two lanes and 115 at four (epochs of two
+updates against none gave 144.5 and 114.5 cycles an update, and 12 against 2
+gave 145 and 115).
+
+The figure ``ms_cycles`` counts the clk_core cycles from the cycle in which the
+last word of block ``N`` leaves the sample FIFO to the last beat of the result
+packet of that millisecond's final epoch. Its goal is at most 75,000, one
+millisecond at 75 MHz. With three replays one millisecond of work is four
+passes and four epochs. In the same measurements, with 12 channels and 24
+updates in every epoch, ``ms_cycles`` was 68,102 at two lanes and 65,054 at
+four.
 
 Memories
 ========
@@ -720,18 +727,35 @@ enables, and clock gating uses ``clock_gate`` (the sky130 sdlclkp cell, drive 4)
 with its test enable tied to ``scan_en``. Each gate clocks up to 32 flops, and
 the drive-1 cell took 1.15 ns to do that at ss (review finding D8).
 
+The periods above are those of sign-off. The configuration, status and reset
+crossings work at any ratio of the three clocks. The sample FIFO needs its
+write side to see each word popped before the fourth word after it is written,
+128 clk_fe cycles later. It sees the pop within 5 clk_core plus 3 clk_fe cycles
+of the write, which holds for clk_core above about clk_fe / 25.
+
+The schedule sets the practical limit. A chain must end before the next block
+completes, 16,384 clk_fe cycles after its own, or the next block overruns it.
+The chain ends when its last packet is complete in dump1, about 70 cycles
+before that packet's last beat leaves. The full workload under Cycle count
+(``ms_cycles`` of 68,102 at two lanes) therefore ends its chain about 68,030
+cycles after its block, and it overruns with clk_core below about 4.15 times
+clk_fe, which is 68 MHz at the nominal 16.384 MHz.
+
 Crossings
 ---------
 
-- Sample FIFO, clk_fe to clk_core: Gray pointers through two-flop synchronizers,
-  words qualified by them.
+- Sample FIFO, clk_fe to clk_core: Gray pointers, the write pointer through
+  three flops and the read pointer through two, and words qualified by them.
 - Configuration, pclk to clk_core: held registers and a four-phase request and
   acknowledge. A write to any configuration register raises the request with
-  the whole configuration held, and the core takes it when the synchronized
-  request rises and acknowledges. The held data is not cleared by the core's
-  reset. The pclk side re-arms (drops and raises the request again) when the
-  core's reset ends, so the core reloads its whole configuration after
-  ``rst_core_n``.
+  the whole configuration held, and the core captures it when the synchronized
+  request rises and acknowledges. The core commits a captured word three
+  clk_core edges after capture, and only if the synchronized pclk reset state
+  stayed high over all of them, so a ``presetn`` that meets a transfer leaves
+  the old configuration whole. The held data is not cleared by the core's
+  reset. The core raises a configuration-pending flag in its reset and clears
+  it at the first commit, and the pclk side starts a transfer while it sees
+  that flag through a synchronizer.
 - Status and counters, clk_core to pclk: held registers and a four-phase
   handshake, repeated continuously.
 - Reset state: each domain's internal reset is passed to the other domains
@@ -755,6 +779,10 @@ Each domain has its own reset, asserted asynchronously and released through a
   configuration it holds until the next configuration transfer. The first
   access after ``presetn`` ends is held with wait states until the APB logic is
   out of reset.
+
+The resets can be released in any order. The reload after ``rst_core_n`` takes
+place also when ``presetn`` ends later, because the pclk side follows the
+core's pending flag.
 
 Minimum reset lengths cover the synchronizers and handshakes on both sides:
 

@@ -123,7 +123,7 @@ def scalar_update(x, P, h, z, r, y, kind):
     gain = sat(rnd_array(ph * recip[..., None], (e + 7)[..., None]), 24)
 
     shift = CODE_SHIFT if kind == "code" else CARR_SHIFT
-    x_new = sat(x + rnd_array(gain * nu[..., None], shift), 32)
+    x_new = sat(x + sat(rnd_array(gain * nu[..., None], shift), 32), 32)
     P_new = write_matrix(P - rnd_array(gain[..., :, None] * ph[..., None, :], 8))
 
     x_out = np.where(skip[..., None], x, x_new)
