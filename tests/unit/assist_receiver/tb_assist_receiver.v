@@ -14,12 +14,13 @@ module tb_assist_receiver;
     wire [15:0]  st_block;
     wire [255:0] st_payload;
     reg          st_ack = 1'b0;
+    reg          run_start = 1'b0;
     wire [15:0]  reject_count;
 
     always #6.6665 clk = ~clk;
 
     assist_receiver dut (
-        .clk(clk), .rst_n(rst_n), .run_start(1'b0), .s_tdata(s_tdata), .s_tvalid(s_tvalid), .s_tlast(s_tlast),
+        .clk(clk), .rst_n(rst_n), .run_start(run_start), .s_tdata(s_tdata), .s_tvalid(s_tvalid), .s_tlast(s_tlast),
         .s_tready(s_tready), .st_valid(st_valid), .st_type(st_type), .st_ch(st_ch),
         .st_block(st_block), .st_payload(st_payload), .st_ack(st_ack),
         .reject_count(reject_count)
@@ -27,6 +28,7 @@ module tb_assist_receiver;
 
     integer errors = 0;
     integer checks = 0;
+    integer count_checks = 0;
     integer expected_rejects = 0;
     integer gap_percent = 30;
     integer ack_delay = 2;
@@ -151,10 +153,20 @@ module tb_assist_receiver;
     task check_rejects(input [8*24-1:0] what);
         begin
             repeat (8) @(posedge clk);
+            count_checks = count_checks + 1;
             if (reject_count !== expected_rejects[15:0]) begin
                 $display("ERROR: %0s: reject_count %0d, expected %0d", what, reject_count, expected_rejects);
                 errors = errors + 1;
             end
+        end
+    endtask
+
+    // The sequencer's one-cycle pulse as the engine starts running
+    task start_run;
+        begin
+            run_start <= 1'b1;
+            @(posedge clk);
+            run_start <= 1'b0;
         end
     endtask
 
@@ -234,6 +246,21 @@ module tb_assist_receiver;
         drain;
         check_rejects("reset in a packet");
 
+        // The count clears when the engine starts (RUN rising), then counts
+        // again from 0
+        for (n = 0; n < 3; n = n + 1)
+            bad(8'h55, 8'd1, 4'd0, 1);
+        good(8'h00, 8'd1, 4'd0, 16'h0000);
+        check_rejects("before run start");
+        start_run;
+        expected_rejects = 0;
+        check_rejects("after run start");
+        bad(8'h55, 8'd1, 4'd0, 1);
+        bad(8'h02, 8'd3, 4'd3, 2);
+        good(8'h04, 8'd2, 4'd1, 16'h0500);
+        drain;
+        check_rejects("rejects after run start");
+
         // Saturation of the reject count
         gap_percent = 0;
         for (n = 0; n < 65540; n = n + 1) begin
@@ -245,11 +272,18 @@ module tb_assist_receiver;
         good(8'h03, 8'd2, 4'd2, 16'h0400);
         drain;
 
+        // A run start also clears a saturated count
+        start_run;
+        expected_rejects = 0;
+        check_rejects("run start at saturation");
+        bad(8'hFF, 8'd1, 4'd0, 1);
+        check_rejects("reject after it");
+
         if (queue_out != queue_in) begin
             $display("ERROR: %0d packets staged, %0d expected", queue_out, queue_in);
             errors = errors + 1;
         end
-        $display("%0d packets checked, %0d errors", checks, errors);
+        $display("%0d reject counts and %0d packets checked, %0d errors", count_checks, checks, errors);
         $finish;
     end
 

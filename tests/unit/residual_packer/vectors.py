@@ -70,6 +70,12 @@ def checked(coherent, previous, length, noise_ref, r_code_k, r_carr_k):
     return record
 
 
+def block_diff(a, b):
+    """a - b as a signed 16-bit block count."""
+    d = (a - b) & 0xFFFF
+    return d - 0x10000 if d & 0x8000 else d
+
+
 def data_bit(word, base, index):
     offset = (index - base) & 0xFF
     return (word >> offset) & 1 if offset < 32 else 0
@@ -79,8 +85,7 @@ class Packer:
     """Interval bookkeeping with dump0 kept as four block slots."""
 
     def __init__(self, coh_len, noise_ref, r_code_k, r_carr_k):
-        fields = [(coh_len >> (5 * c)) & 31 for c in range(CHANNELS)]
-        self.coh = [1 if f == 0 else min(f, 20) for f in fields]
+        self.set_lengths(coh_len)
         self.noise = (noise_ref, r_code_k, r_carr_k)
         self.start = [0] * CHANNELS
         self.length = [1] * CHANNELS
@@ -93,6 +98,10 @@ class Packer:
         self.chain = 0
         self.closes = [False] * CHANNELS
         self.seen = set()
+
+    def set_lengths(self, coh_len):
+        fields = [(coh_len >> (5 * c)) & 31 for c in range(CHANNELS)]
+        self.coh = [1 if f == 0 else min(f, 20) for f in fields]
 
     def run_start(self):
         for c in range(CHANNELS):
@@ -112,7 +121,8 @@ class Packer:
         for c in range(CHANNELS):
             self.full[c] = self.full[c] and bool(active >> c & 1)
             self.length[c] = self.coh[c]
-            self.closes[c] = (block - self.start[c]) & 0xFFFF == self.length[c] - 1
+            # N - s + 1 >= L; a start ahead of the chain never closes
+            self.closes[c] = block_diff(block, self.start[c]) + 1 >= self.length[c]
 
     def chain_end(self):
         for c in range(CHANNELS):
@@ -231,15 +241,90 @@ def generate(seed, build):
         events.append("6")
 
     events.append("7")
+    write(build, events, expected, labels=None)
+
+
+def write(build, events, expected, labels):
     Path(build, "events.txt").write_text("\n".join(events) + "\n")
     lines = []
     for c, r, offset in expected:
         lines.append(f"{c} {r['ok']} {r['carr']} {r['z_code'] & 0xFFFFFF:06x} {r['z_carr'] & 0xFFFFFF:06x} "
                      f"{r['r_code']:06x} {r['r_carr']:06x} {r['inv']:04x} {offset:08x}")
     Path(build, "expected.txt").write_text("\n".join(lines) + "\n")
+    label_path = Path(build, "labels.txt")
+    if labels:
+        label_path.write_text("\n".join(labels) + "\n")
+    elif label_path.exists():
+        label_path.unlink()
     strong = sum(1 for _, r, _ in expected if r["ok"])
     ceiling = sum(1 for _, r, _ in expected if R_MAX in (r["r_code"], r["r_carr"]))
     print(f"{len(expected)} records, {strong} with residuals, {ceiling} at the variance ceiling")
+
+
+def generate_directed(build):
+    """Lengths written while the engine runs, and starts ahead of the chain.
+
+    Channel 0 starts at block 0 with L = 8. Before the chain of block 3 its
+    length is cut to 2, which is below the 4 blocks already summed, so the
+    interval closes at block 3 (N - s + 1 = 4 >= 2) and then at every second
+    block. Channels 1 and 3 are handed over with starts 20 and 0x7FF0, ahead
+    of every chain here (negative ages), and must not close. Channel 2 has
+    L = 1 and closes at every block. Each record's signal is strong, so its
+    code_ok shows whether the interval closed.
+    """
+    rng = random.Random(3)
+    noise_ref, r_code_k, r_carr_k = 71680, 0x3A980, 0x30000
+    lengths = [8] + [1] * (CHANNELS - 1)
+    coh_len = sum(v << (5 * c) for c, v in enumerate(lengths))
+    packer = Packer(coh_len, noise_ref, r_code_k, r_carr_k)
+    channels = (0, 1, 2, 3)
+    events, expected, labels = [], [], []
+    closing = {c: [] for c in channels}
+
+    events.append(f"0 {coh_len:015x} {noise_ref:05x} {r_code_k:06x} {r_carr_k:06x}")
+    events.append("1")
+    packer.run_start()
+    for c in channels:
+        base, bits = rng.randint(0, 255), rng.getrandbits(32)
+        packer.databits[c] = (bits, base)
+        events.append(f"3 {c:x} {base:02x} {bits:08x}")
+    for c, start in ((1, 20), (3, 0x7FF0)):
+        packer.handover(c, start)
+        events.append(f"2 {c:x} {start:04x}")
+
+    for block in range(13):
+        if block == 3:
+            lengths[0] = 2
+            coh_len = sum(v << (5 * c) for c, v in enumerate(lengths))
+            packer.set_lengths(coh_len)
+            events.append(f"0 {coh_len:015x} {noise_ref:05x} {r_code_k:06x} {r_carr_k:06x}")
+        packer.chain_start(block, 0xFFF)
+        events.append(f"4 {block:04x} fff")
+        for c in channels:
+            part_a, part_b = random_sums(rng, 30000)
+            base = packer.databits[c][1]
+            bit_a = (base + rng.randint(0, 31)) & 0xFF
+            bit_b = bit_a
+            offset = rng.getrandbits(32)
+            closes = packer.closes[c]
+            record = packer.sums(c, block, part_a, part_b, bit_a, bit_b)
+            if closes and not record["ok"]:
+                sys.exit(f"directed case: channel {c} block {block} closes with a weak record")
+            if closes:
+                closing[c].append(block)
+            events.append(f"5 {c:x} {block:04x} {bit_a:02x} {bit_b:02x} {offset:08x} "
+                          f"{pack_sums(part_a, part_b):054x}")
+            expected.append((c, record, offset))
+            labels.append(f"channel {c} block {block} ({'interval closes' if closes else 'interval stays open'})")
+        packer.chain_end()
+        events.append("6")
+
+    # The case as the interface states it, apart from the model above
+    want = {0: [3, 5, 7, 9, 11], 1: [], 2: list(range(13)), 3: []}
+    if closing != want:
+        sys.exit(f"directed case: the model closes {closing}, the interface {want}")
+    events.append("7")
+    write(build, events, expected, labels)
 
 
 def compare(build):
@@ -249,12 +334,15 @@ def compare(build):
         print("no result file")
         return 1
     got = result_path.read_text().split("\n")[:-1]
+    label_path = Path(build, "labels.txt")
+    labels = label_path.read_text().split("\n")[:-1] if label_path.exists() else []
     errors = 0
     for k, (e, g) in enumerate(zip(expected, got)):
         if e != g:
             errors += 1
             if errors <= 5:
-                print(f"record {k}: expected {e}\n           got      {g}")
+                where = f", {labels[k]}" if k < len(labels) else ""
+                print(f"record {k}{where}: expected {e}\n           got      {g}")
     if len(got) != len(expected):
         print(f"{len(got)} records, expected {len(expected)}")
         errors += 1
@@ -263,7 +351,9 @@ def compare(build):
 
 
 if __name__ == "__main__":
-    if sys.argv[1] == "gen":
+    if sys.argv[1] == "gen" and sys.argv[2] == "directed":
+        generate_directed(sys.argv[3])
+    elif sys.argv[1] == "gen":
         generate(int(sys.argv[2]), sys.argv[3])
     else:
         sys.exit(compare(sys.argv[2]))
