@@ -289,11 +289,14 @@ runs, and changed the specification or the RTL.
        against the rule that presetn alone leaves the core's configuration
        alone. The bench's sweep passes only at the clock phases it hits.
      - serious
-     - The core commits a captured word two cycles later, and only if the
-       pclk reset state, passed through its own synchronizer, stayed high the
-       whole time.
-     - apb_registers unit test and bench reset runs pass; no directed test
-       hits the exact race yet
+     - The core commits a captured word three clk_core edges after capture,
+       and only if the pclk reset state, passed through its own synchronizer,
+       stayed high over all of them. A reset that clears the held word before
+       the capture edge reaches the synchronizer's first flop by the next
+       edge, since both paths share one clk_core period of delay bound.
+     - apb_registers unit test, whose directed case clears the held word
+       1 ns before the capture edge and delays the reset state at the
+       synchronizer by 0 to 12 ns; bench reset runs
    * - D7
      - The planned loop put both multiply stages between the covariance read
        and its write, and the first placement missed by 18.9 ns in the
