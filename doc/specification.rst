@@ -772,9 +772,12 @@ Each domain has its own reset, asserted asynchronously and released through a
   side sees the FIFO reset, which is a capture gap. The core keeps running.
 - ``rst_core_n``: every clk_core unit clears, including the filter state,
   contexts and counters; the FIFO is cleared on both sides; ``assist_tready`` is
-  low; APB accesses to status and counters end with PSLVERR. When the reset ends
-  the core asks for a full configuration reload and the engine waits for
-  ``CTRL.RUN`` in that configuration.
+  low; APB accesses to status and counters end with PSLVERR once pclk has seen
+  the reset, two to three pclk cycles after it is asserted. A status read in
+  that window can return a word that mixes the last copy with the cleared
+  values, because the core's hold register reloads at once while a copy may be
+  under way. When the reset ends the core asks for a full configuration reload
+  and the engine waits for ``CTRL.RUN`` in that configuration.
 - ``presetn``: the APB registers return to their defaults. The core keeps the
   configuration it holds until the next configuration transfer. The first
   access after ``presetn`` ends is held with wait states until the APB logic is
