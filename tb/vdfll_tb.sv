@@ -1640,11 +1640,12 @@ module vdfll_tb;
     endtask
 
     // RUN falls while block 0 lacks its last word and rises again in the
-    // cycle that pops a word. No packet may begin until the engine has taken
-    // a whole block since.
+    // cycle that pops a word, or in a cycle next to it. No packet may begin
+    // until the engine has taken a whole block since the last try.
     task automatic restart_before_block_end();
         localparam int  WORD_510_END = 32 * 511 - 1;
         localparam real MARGIN = 0.5;
+        int  leads [0:2] = '{4, 3, 5};
         logic [31:0] data;
         bit  error;
         bit  ok;
@@ -1658,46 +1659,64 @@ module vdfll_tb;
         real write_edge;
 
         check_begin("restart_before_block_end");
-        fe_mark_cycle = -1;
-        fe_mark_index = FE_LEAD + WORD_510_END;
-        wait (fe_mark_cycle >= 0);
-
-        // stop between the stores of words 510 and 511
-        #200;
-        apb_write(ADDR_CTRL, 32'h0);
-        wait_status(32'h1, 32'h0, 20.0, ok);
-        check_true(ok, "engine still running after RUN fell");
-
-        // A word's write pointer moves at the clk_fe edge after its last
-        // sample, and the word pops two cycles after the pointer reaches its
-        // first clk_core stage. RUN acts five cycles after its request reaches
-        // its own first stage, so we pick a word whose pointer arrives three
-        // cycles after the request. Edges closer than MARGIN are avoided.
-        found = 1'b0;
-        first_word = (fe_rise_index - FE_LEAD) / 32 + 2;
-        for (int w = first_word; w < first_word + 64 && !found; w++) begin
-            word_edge = fe_rise_time + real'(FE_LEAD + 32 * (w + 1) - fe_rise_index) * fe_rise_period;
-            pop_sync = core_rise_time
-                       + ($floor((word_edge - core_rise_time) / core_rise_period) + 1.0) * core_rise_period;
-            if (pop_sync - word_edge < MARGIN || word_edge - (pop_sync - core_rise_period) < MARGIN)
-                continue;
-            run_sync = pop_sync - 3.0 * core_rise_period;
-            write_edge = pclk_rise_time
-                         + $ceil((run_sync - core_rise_period + MARGIN - pclk_rise_time) / PCLK_PERIOD) * PCLK_PERIOD;
-            found = write_edge < run_sync - MARGIN && write_edge - PCLK_PERIOD > $realtime + 5.0;
-        end
-        check_true(found, "no word to time the restart against");
-        if (found) begin
-            #(write_edge - PCLK_PERIOD / 2.0 - $realtime - 1.0);
-            @(negedge pclk);
-            from = packet_count;
-            restart_index = fe_index;
-            apb_access(1'b1, ADDR_CTRL, 32'h1, 1'b1, data, error);
-            check_true(!error, "RUN write ended with PSLVERR");
-            wait (fe_index >= restart_index + 32 * 500);
+        from = packet_count;
+        restart_index = 0;
+        foreach (leads[t]) begin
+            // We restart block 0 with rst_fe_n rather than RUN, because a run
+            // start would drop a block that the try before may have completed.
+            if (t > 0) begin
+                wait_us(1.0);
+                rst_fe_n = 1'b0;
+                #(fe_reset_min());
+                @(negedge clk_fe);
+                #1 rst_fe_n = 1'b1;
+            end
+            fe_mark_cycle = -1;
+            fe_mark_index = FE_LEAD + WORD_510_END;
+            wait (fe_mark_cycle >= 0);
             check_true(packet_count == from && beat_in_packet == 0,
-                       "a result packet began within 500 words of RUN rising");
+                       $sformatf("a result packet began before try %0d", t));
+
+            // stop between the stores of words 510 and 511
+            #200;
+            apb_write(ADDR_CTRL, 32'h0);
+            wait_status(32'h1, 32'h0, 20.0, ok);
+            check_true(ok, $sformatf("try %0d: engine still running after RUN fell", t));
+
+            // A word's write pointer moves at the clk_fe edge after its last
+            // sample, and the word pops two cycles after the pointer reaches
+            // its first clk_core stage. RUN acts six cycles after its request
+            // reaches its own first stage, so the first try picks a word whose
+            // pointer arrives four cycles after the request. The other tries
+            // take three and five cycles, to still meet the pop if either
+            // crossing gains or loses a stage. Edges closer than MARGIN are
+            // avoided.
+            found = 1'b0;
+            first_word = (fe_rise_index - FE_LEAD) / 32 + 2;
+            for (int w = first_word; w < first_word + 64 && !found; w++) begin
+                word_edge = fe_rise_time + real'(FE_LEAD + 32 * (w + 1) - fe_rise_index) * fe_rise_period;
+                pop_sync = core_rise_time
+                           + ($floor((word_edge - core_rise_time) / core_rise_period) + 1.0) * core_rise_period;
+                if (pop_sync - word_edge < MARGIN || word_edge - (pop_sync - core_rise_period) < MARGIN)
+                    continue;
+                run_sync = pop_sync - real'(leads[t]) * core_rise_period;
+                write_edge = pclk_rise_time
+                             + $ceil((run_sync - core_rise_period + MARGIN - pclk_rise_time) / PCLK_PERIOD) * PCLK_PERIOD;
+                found = write_edge < run_sync - MARGIN && write_edge - PCLK_PERIOD > $realtime + 5.0;
+            end
+            check_true(found, $sformatf("try %0d: no word to time the restart against", t));
+            if (found) begin
+                #(write_edge - PCLK_PERIOD / 2.0 - $realtime - 1.0);
+                @(negedge pclk);
+                restart_index = fe_index;
+                apb_access(1'b1, ADDR_CTRL, 32'h1, 1'b1, data, error);
+                check_true(!error && apb_last_waits == 0,
+                           $sformatf("try %0d: RUN write: PSLVERR %b, %0d waits", t, error, apb_last_waits));
+            end
         end
+        wait (fe_index >= restart_index + 32 * 500);
+        check_true(packet_count == from && beat_in_packet == 0,
+                   "a result packet began within 500 words of the last restart");
         check_end();
 
         // clean start for the rest of the run
