@@ -271,3 +271,23 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - not run
      - not run
      - not measured
+   * - ``r21-rtl-fixes-run``
+     - ed812f0 (clean checkout)
+     - detailed route, not finished in the session
+     - not counted
+     - -0.436 (global route, after repair)
+     - not measured
+     - +0.083 (global route, after repair)
+     - 0
+     - not run
+     - not measured
+   * - ``r21-rtl-fixes-run`` (r21b)
+     - 647bef2
+     - global route antenna rounds, stopped
+     - not counted
+     - -0.445 (global route, after repair)
+     - not measured
+     - +0.081 (global route, after repair)
+     - 0
+     - not run
+     - not measured

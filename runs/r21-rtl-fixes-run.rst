@@ -1,0 +1,126 @@
+==============================================================
+r21: the RTL with the four defect fixes, and trial r21b
+==============================================================
+
+Run r21 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from a clean
+checkout of ed812f0, the first commit with the four RTL fixes (configuration
+reload after any order of reset release, the three-edge configuration
+commit, the reject count cleared at run start, and the closing rule
+``N - s + 1 >= L``). While global routing ran, the checkout was
+fast-forwarded to 252929e. The commits in between change documents, unit
+tests, the bench, the model and ``signoff/pending``, and no flow script,
+constraint, RTL file or sign-off configuration, so no stage was redone.
+
+The run did not reach sign-off before the session had to land. The global
+route stage took 11,965 s, against 4,433 s in r19, and the detailed route
+began at 3 h 35 min. The figures below are the flow's own, at ss with
+placement or global-route parasitics. No sign-off figure of the new RTL
+exists yet, so the README and ``signoff/pending`` still quote run r19,
+which has the RTL before the fixes.
+
+Stages
+======
+
+Synthesis took 47 s, placement 251 s and the tree 283 s. The first global
+route had no overflow (9,591,420 um, 16 min 49 s) and its congestion map is
+``r21-congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the global route stage
+     - setup WNS (ns)
+     - hold WNS at ff (ns)
+     - notes
+   * - tree, placement estimates
+     - -0.410
+     - +0.067
+     -
+   * - first global route, before repair
+     - -1.602
+     - +0.054
+     -
+   * - after ``repair_design``
+     - -3.826 (171 endpoints)
+     -
+     - 1,213 slew and 221 capacitance misses, 1,587 buffers on 1,069 nets,
+       754 cells resized
+   * - after ``repair_timing -setup``
+     - -2.246 (82 endpoints)
+     -
+     - 161 buffers, 872 cells sized up, 343 pin swaps, 4 clones
+   * - after hold repair
+     -
+     - +0.101
+     - 39 hold buffers
+   * - second global route, after repair
+     - -0.436
+     - +0.083
+     -
+
+The antenna rounds found 2,734 violations, hopped layers on 952 nets and
+then put in 8,626, 2,942, 1,630 and 1,084 diodes over the diode rounds.
+
+The clock figures on the global routes read::
+
+    clk_core insertion delay    4.704 ns  limit <=  3.500  FAIL
+    clk_core skew               1.016 ns  limit <=  0.700  FAIL
+    arrival off schedule        0.279 ns  limit <=  0.250  FAIL
+    hold buffer area            0.824 %   limit <  8.000  PASS
+    SRAM read setup slack       0.987 ns  limit >=  2.000  FAIL
+    SRAM read data hold         0.507 ns  limit >=  0.200  PASS
+
+Global route stage time
+=======================
+
+Both repair steps ran far longer than in earlier runs: ``repair_design``
+about 65 minutes and ``repair_timing -setup`` about 70, with no progress
+line for most of that time. A stack taken during the setup repair showed
+the resizer updating its parasitics after a move through the global
+router's incremental route::
+
+    grt::FastRouteCore::check2DEdgesUsage()
+    grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::findRouting(...)
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::updateParasitics()
+    rsz::RepairSetup::repairSetup_Legacy(...)
+
+Each update walks the usage of every global-route edge, so the cost grows
+with the block, not with the nets that changed. Trial r21b ran the same
+steps beside it, and a CI run and a bench run took up to 8 more cores for
+about an hour, which leaves most of the 15 cores idle, since both repairs
+run on one thread. Why r19's stage took a third of the time with the same
+scripts was not found. If detailed routing and the ECO take as long as in
+r19, a full run needs about 5 h 40 min to GDS and 1 h 10 min more for
+sign-off, more than a session allows before it must land, so the next full
+run must start at the beginning of a session or the stage must get faster.
+
+Trial r21b: repair buffers moved back into their nets' boxes
+============================================================
+
+In r19 the worst setup path ran through a repair buffer about 800 um from
+its driver and load. Trial r21b (commit 647bef2, on its own branch) adds a
+step to the global route stage after repair: every buffer or inverter that
+the stage added and that lies more than 50 um outside the box of its driver
+and loads is moved to the nearest point of that box, clear of the macros and
+their halos, before legalization. It shared r21's synthesis, placement and
+tree, copied from r21's build, and ran on 6 threads.
+
+The step moved 470 buffers by 139,020 um in all, and legalization moved no
+cell more than 21.0 um. The second global route then read -0.445 ns of
+setup and +0.081 ns of hold, against r21's -0.436 and +0.083, and the
+antenna rounds found 2,012 violations against 1,988. The moves bought
+nothing at the global route, so the trial was stopped in its diode rounds
+and the step is not kept. Whether the buffers far from their nets matter
+only after detailed routing, where r19 found its worst path, was not
+tested.
+
+Not run
+=======
+
+Detailed routing, the ECO stage, GDS, the hand-off views, sign-off and the
+project's own scripts of ``make signoff`` did not finish for r21 within the
+session. The CI flow (through placement, ``signoff run --early``, the
+floorplan and scan checks) passed on 1cc4a35 with the new RTL.

@@ -18,12 +18,16 @@ views. Routing, antennas, DRC, LVS, parasitics, placement, IR drop,
 crossings, equivalence and the gate-level bench pass. Setup at ss misses by
 0.67 ns on 12 endpoints, the clock tree misses its insertion, skew and
 clock-pin slew limits, and slew and mutant items remain open. Each item is listed below,
-in `signoff/pending` and in runs/.
+in `signoff/pending` and in runs/. Run r19 has the RTL from before the four
+defect fixes listed under RTL freeze. Run r21 of the fixed RTL reached
+detailed routing and has no sign-off figures yet
+(`runs/r21-rtl-fixes-run.rst`).
 
 ## Targets and results
 
 Every figure below comes from run r19, `make signoff SIGNOFF_ARGS=--record`
-on 8 threads from a clean checkout of 0d60036 (`runs/signoff.csv`, and
+on 8 threads from a clean checkout of 0d60036, the RTL before the four
+defect fixes (`runs/signoff.csv`, and
 `runs/r19-eco-incremental-routes.rst`), unless the last column names
 another run. Its sign-off verdict was
 SIGNOFF OPEN with 24 checks passed and four open: mutants, slack, clocks
@@ -53,8 +57,8 @@ and electrical, each on its row in `signoff/pending`.
 | RTL register correspondence | every register paired | pass | sign-off |
 | gate-level bench | every run on both netlists | 22 of 22 pass | sign-off |
 | coverage | 90% of lines and branches | 98.1% of lines, 93.8% of branches | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 24 of 30 and 17 of 20 (survivors listed in `signoff/pending`, reasons in `tb/README.rst`) | sign-off |
-| throughput (`bench_ms_cycles`) | at most 75,000 | 66,945 | sign-off goals |
+| mutants | 26 of 30 and 14 of 20 | 24 of 30 and 17 of 20, also on the fixed RTL (survivors listed in `signoff/pending`, reasons in `tb/README.rst`) | sign-off |
+| throughput (`bench_ms_cycles`) | at most 75,000 | 66,945 in the bench workload (three replays, 22 scalar updates an epoch), the same on the fixed RTL | sign-off goals |
 | utilization at floorplan | 45% on scan netlist, taps and macros | 45.28% in the frozen outline | make check-floorplan |
 | outline | 2:1, long side north, fixed at freeze | 3,794.08 x 1,897.04 um | sign-off goals |
 | covariance loop | at most 6 cycles | 6 cycles | tests/unit/matrix_array |
@@ -81,7 +85,12 @@ a stage of its own for the correlator's ring samples and shorter cones in
 the packer (setup, runs r10 and r11), a fresh status copy after presetn (a
 bench check that failed), and a register for the packer's block sum and a
 one-hot multiplicand select in the MAC lanes (setup, run r12). They bring
-the scan flops to 13,152 (run r15).
+the scan flops to 13,152 (run r15). After run r19 four defects were mended,
+each with a unit test that fails on the earlier RTL: the core now gets its
+configuration reload whatever the order in which the resets end, commits a
+captured configuration three edges after capture so that a presetn at the
+capture edge cannot commit a cleared word, clears `ASSIST_REJECT_COUNT` when
+the engine starts, and closes a coherent interval once N - s + 1 >= L.
 
 ## Layout of the repository
 
@@ -129,8 +138,10 @@ The flow runs from a clean checkout through placement in CI (about 16
 minutes), and `make signoff` takes it on through detailed routing, the ECO
 stage and fill to GDS in about 3 hours 35 minutes on 8 threads; the hand-off
 views, the sign-off run and the project's scripts take about 1 hour 10
-minutes more (run r19, with other runs beside it). The target fails while
-any check or script fails, as it did in r19.
+minutes more (run r19, with other runs beside it). In run r21 the global
+route stage alone took 3 hours 19 minutes, most of it in timing repair on
+the global routes, against 74 minutes in r19. The target fails while any
+check or script fails, as it did in r19.
 
 - Setup. Since trial r17 the global router assigns layers with its
   resistance-aware option and ranks the worst tenth of the nets first, and
@@ -140,7 +151,9 @@ any check or script fails, as it did in r19.
   the global route stage put on the south edge of the core, about 800 um
   south of its driver and its load, and the ECO reroutes its nets but never
   moves it. That stage leaves 196 repair buffers more than 300 um outside
-  the box of their driver and loads. Moving them back is the next change.
+  the box of their driver and loads. Trial r21b moved 470 of them back
+  into their boxes before the reroute, and the global route read -0.445 ns
+  against -0.436 ns without the move, so the step was not kept.
 - Placement. The matrix unit was placed on one side of the upper
   covariance tier in trial r20, to take its wires out of the gaps. Packed
   into the channel it cut those nets from 542 to 210, but its global route
@@ -161,9 +174,13 @@ any check or script fails, as it did in r19.
   of the global route stage and the ECO leave 66 to 88 diodes on each of a
   dozen long two-pin nets between repair buffers, and every diode pin
   counts. A repeater would serve those nets better.
-- Mutants: 24 of 30 and 17 of 20. Each survivor was run beside the
-  unmutated RTL on every bench input with all ports compared in every
-  cycle, and `tb/README.rst` gives the reason why no legal input shows it.
+- Mutants: 24 of 30 and 17 of 20. Survivors 3, 10, 12, 16 and 24 were
+  each run beside the unmutated RTL on every bench input with all ports
+  compared in every cycle, and `tb/README.rst` gives the reason why no
+  legal input shows them. Survivor 25 is a real fault of the status
+  crossing (the held word changes while pclk copies it), which the
+  zero-delay bench cannot show; the `apb_registers` unit test's hold check
+  catches it, but unit tests do not count in the sign-off draw.
 
 Every item is in `signoff/pending` with its figure, and the run records
 `runs/r19-eco-incremental-routes.rst` and `runs/r20-matrix-placement.rst`
