@@ -142,11 +142,107 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
     > $out_dir/setup_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
     > $out_dir/hold_before_repair.rpt
+set cells_before_repair [dict create]
+foreach inst [$block getInsts] { dict set cells_before_repair [$inst getName] 1 }
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 repair_timing -setup -setup_margin $route_setup_repair_margin -max_passes $route_setup_repair_passes \
     -repair_tns 100 -max_utilization $route_repair_utilization
 repair_timing -hold -hold_margin $route_hold_repair_margin -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent -max_utilization $route_repair_utilization
+
+# Repair buffers far from their nets
+# repair_design puts its repeaters on the global routes, so a route that
+# detours round a macro tier leaves them hundreds of microns from both driver
+# and loads (run r19: 196 buffers more than 300 um outside that box, and the
+# worst setup path ran through one). Each buffer or inverter that this stage
+# added and that lies further than buffer_box_slack outside the box of its
+# driver and loads is moved to the nearest point of that box, clear of the
+# macros and their halos, before it is legalized.
+proc terminal_center {terminal} {
+    if {[string match "*dbBTerm*" $terminal]} {
+        set box [$terminal getBBox]
+    } else {
+        set box [[$terminal getInst] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set keepouts {}
+set halo [expr {int($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+set core [$block getCoreArea]
+set slack_dbu [expr {int($buffer_box_slack * $dbu)}]
+set moves {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before_repair [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm isInputSignal]} { lappend input $iterm } else { lappend output $iterm }
+    }
+    if {[llength $input] != 1 || [llength $output] != 1} continue
+
+    set points {}
+    foreach iterm [[[lindex $input 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} { lappend points [terminal_center $iterm] }
+    }
+    foreach bterm [[[lindex $input 0] getNet] getBTerms] { lappend points [terminal_center $bterm] }
+    foreach iterm [[[lindex $output 0] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend points [terminal_center $iterm] }
+    }
+    foreach bterm [[[lindex $output 0] getNet] getBTerms] { lappend points [terminal_center $bterm] }
+    if {[llength $points] < 2} continue
+
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x_new [expr {min(max($x, $x0), $x1)}]
+    set y_new [expr {min(max($y, $y0), $y1)}]
+    if {abs($x_new - $x) + abs($y_new - $y) <= $slack_dbu} continue
+
+    # Out of any macro keep-out, to the nearest of its four sides
+    foreach box $keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x_new <= $bx0 || $x_new >= $bx1 || $y_new <= $by0 || $y_new >= $by1} continue
+        set choices [list [list [expr {$x_new - $bx0}] [expr {$bx0 - 1}] $y_new] \
+                          [list [expr {$bx1 - $x_new}] [expr {$bx1 + 1}] $y_new] \
+                          [list [expr {$y_new - $by0}] $x_new [expr {$by0 - 1}]] \
+                          [list [expr {$by1 - $y_new}] $x_new [expr {$by1 + 1}]]]
+        set inside {}
+        foreach choice $choices {
+            lassign $choice distance cx cy
+            if {$cx > [$core xMin] && $cx < [$core xMax] && $cy > [$core yMin] && $cy < [$core yMax]} { lappend inside $choice }
+        }
+        lassign [lindex [lsort -integer -index 0 $inside] 0] distance x_new y_new
+    }
+    lappend moves [list $inst $x_new $y_new [expr {abs($x_new - $x) + abs($y_new - $y)}]]
+}
+
+set moved_um 0.0
+foreach move $moves {
+    lassign $move inst x_new y_new distance
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x_new - ([$box xMax] - [$box xMin]) / 2}] [expr {$y_new - ([$box yMax] - [$box yMin]) / 2}]
+    set moved_um [expr {$moved_um + double($distance) / $dbu}]
+}
+puts [format "repair buffers moved into their nets' boxes: %d, %.0f um in all" [llength $moves] $moved_um]
+
 set_placement_padding -global -right $cell_padding_sites
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -21,6 +21,10 @@ set route_setup_repair_passes 40
 set route_hold_repair_margin 0.1
 set route_repair_utilization 70
 
+# A repair buffer further than this (um) outside the box of its driver and
+# loads is moved back into it
+set buffer_box_slack 50.0
+
 # Antennas: layer hops and diodes on the global routes, then diodes on what
 # the detailed routes still break
 set antenna_diode sky130_fd_sc_hd__diode_2
