@@ -113,7 +113,8 @@ runs), equivalence, coverage (98.0% of lines, 93.7% of branches), placement,
 gate-level bench (22 runs on both netlists), power grid, crossings, routing,
 LVS, DRC (density not checked by the deck), static IR drop (0.42% at the met5
 strap ends), power, corners, parasitics, SDC, constraints, exceptions, macros
-and goals (outline, ``bench_ms_cycles`` of 66,937). Of the project's own
+and goals (outline, ``bench_ms_cycles`` of 66,937 in the bench workload,
+with three replays and 22 scalar updates an epoch). Of the project's own
 figures, the SRAM group lands within 0.247 ns of its schedule, hold buffers
 take 1.07% of the cell area, and the SRAM read data hold is 0.284 ns at ss
 and 0.663 ns at ff.
