@@ -273,13 +273,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - not measured
    * - ``r21-rtl-fixes-run``
      - ed812f0 (clean checkout)
-     - detailed route, not finished in the session
+     - ECO stage, not finished in the session
      - not counted
-     - -0.436 (global route, after repair)
+     - -1.934 (detailed routes, before the ECO)
      - not measured
-     - +0.083 (global route, after repair)
+     - +0.072 (detailed routes, before the ECO)
      - 0
-     - not run
+     - 0 (detailed route)
      - not measured
    * - ``r21-rtl-fixes-run`` (r21b)
      - 647bef2

@@ -12,8 +12,8 @@ tests, the bench, the model and ``signoff/pending``, and no flow script,
 constraint, RTL file or sign-off configuration, so no stage was redone.
 
 The run did not reach sign-off before the session had to land. The global
-route stage took 11,965 s, against 4,433 s in r19, and the detailed route
-began at 3 h 35 min. The figures below are the flow's own, at ss with
+route stage took 11,965 s, against 4,433 s in r19, and the ECO stage began
+4 h 10 min after the start. The figures below are the flow's own, at ss with
 placement or global-route parasitics. No sign-off figure of the new RTL
 exists yet, so the README and ``signoff/pending`` still quote run r19,
 which has the RTL before the fixes.
@@ -88,7 +88,9 @@ router's incremental route::
     rsz::RepairSetup::repairSetup_Legacy(...)
 
 Each update walks the usage of every global-route edge, so the cost grows
-with the block, not with the nets that changed. Trial r21b ran the same
+with the block, not with the nets that changed. The tool's maintainers name
+incremental global routing inside timing repair as the main cost of the
+global route step (OpenROAD issue "Speed up global route"). Trial r21b ran the same
 steps beside it, and a CI run and a bench run took up to 8 more cores for
 about an hour, which leaves most of the 15 cores idle, since both repairs
 run on one thread. Why r19's stage took a third of the time with the same
@@ -96,6 +98,21 @@ scripts was not found. If detailed routing and the ECO take as long as in
 r19, a full run needs about 5 h 40 min to GDS and 1 h 10 min more for
 sign-off, more than a session allows before it must land, so the next full
 run must start at the beginning of a session or the stage must get faster.
+
+Detailed route and the start of the ECO
+=======================================
+
+The detailed route took 2,200 s and ended with 0 violations. The ECO
+stage's first extraction of the detailed routes (the kit's maximum RC at
+ss) read, beside r19's::
+
+    r21: worst slack max -1.934   worst slack min 0.072   antenna nets 197
+         732 slew, 28 capacitance and 3 fanout misses
+    r19: worst slack max -2.504   worst slack min 0.083
+         716 slew and 21 capacitance misses
+
+The ECO's first repair took on 35 setup endpoints. The stage was still
+running when the session landed.
 
 Trial r21b: repair buffers moved back into their nets' boxes
 ============================================================
@@ -120,7 +137,6 @@ tested.
 Not run
 =======
 
-Detailed routing, the ECO stage, GDS, the hand-off views, sign-off and the
-project's own scripts of ``make signoff`` did not finish for r21 within the
-session. The CI flow (through placement, ``signoff run --early``, the
+The ECO stage, GDS, the hand-off views, sign-off and the project's own
+scripts of ``make signoff`` did not finish for r21 within the session. The CI flow (through placement, ``signoff run --early``, the
 floorplan and scan checks) passed on 1cc4a35 with the new RTL.

@@ -20,7 +20,7 @@ crossings, equivalence and the gate-level bench pass. Setup at ss misses by
 clock-pin slew limits, and slew and mutant items remain open. Each item is listed below,
 in `signoff/pending` and in runs/. Run r19 has the RTL from before the four
 defect fixes listed under RTL freeze. Run r21 of the fixed RTL reached
-detailed routing and has no sign-off figures yet
+the ECO stage and has no sign-off figures yet
 (`runs/r21-rtl-fixes-run.rst`).
 
 ## Targets and results
