@@ -111,8 +111,10 @@ ss) read, beside r19's::
     r19: worst slack max -2.504   worst slack min 0.083
          716 slew and 21 capacitance misses
 
-The ECO's first repair took on 35 setup endpoints. The stage was still
-running when the session landed.
+The ECO's first repair took on 35 setup endpoints and left -1.262 ns on 21
+before its route (r19: -1.516 ns on 24). Its incremental route stopped with
+``DRT-1231`` on one net, as in r18 and r19, and the stage resumed in a fresh
+session. It was still running when the session landed.
 
 Trial r21b: repair buffers moved back into their nets' boxes
 ============================================================
