@@ -114,7 +114,13 @@ ss) read, beside r19's::
 The ECO's first repair took on 35 setup endpoints and left -1.262 ns on 21
 before its route (r19: -1.516 ns on 24). Its incremental route stopped with
 ``DRT-1231`` on one net, as in r18 and r19, and the stage resumed in a fresh
-session. It was still running when the session landed.
+session, which routed clean after two passes. The second extraction read
+-1.436 ns of setup and +0.073 ns of hold, with 406 slew and 24 capacitance
+misses (r19: -3.014 ns, 407 and 16). The second repair left -1.251 ns on
+21 endpoints (r19: -0.280 ns on 10), led by ``matrix.f_los[1][23]_reg``,
+and could not buffer the net of ``wire12114`` (RSZ-0075), whose input slew
+read 8.84 ns against 1.0. The stage was still running when the session
+landed.
 
 Trial r21b: repair buffers moved back into their nets' boxes
 ============================================================
