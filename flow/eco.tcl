@@ -108,10 +108,21 @@ proc diagonal_nets {} {
 set eco_slew_margin 10
 set eco_cap_margin 10
 
-proc repair_routed {before} {
-    global eco_slew_margin eco_cap_margin eco_setup_repair_margin eco_setup_repair_passes
+proc repair_routed {before spef} {
+    global corners eco_slew_margin eco_cap_margin eco_setup_repair_margin eco_setup_repair_passes
     global eco_setup_repair_tns route_repair_utilization eco_hold_repair_margin hold_buffer_percent
     set block [ord::get_db_block]
+
+    # The resizer needs an estimate for the nets that it changes. With the
+    # SPEF alone it fell back to wire load models (EST-0027), and in run r21
+    # every rebuffering move of the setup repair failed with RSZ-0075, so it
+    # inserted no buffer. Placement estimates are set first and the SPEF then
+    # replaces them on every routed net. This comes after the diodes, since
+    # estimates made before them stop the repair with EST-0104.
+    estimate_parasitics -placement
+    set base [file rootname $spef]
+    foreach corner $corners { read_spef -corner $corner ${base}_$corner.spef }
+
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_repair_margin -max_passes $eco_setup_repair_passes \
         -repair_tns $eco_setup_repair_tns -max_utilization $route_repair_utilization
@@ -201,7 +212,7 @@ if {$resume_at eq ""} {
     # run r18 they did not, and the first repair route of 5,886 nets took the
     # worst setup slack from -1.516 ns after repair to -3.428 ns.
     global_route -start_incremental
-    repair_routed $before
+    repair_routed $before $out_dir/$design.spef
     global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
 
@@ -313,7 +324,7 @@ if {$resume_at in {"" first}} {
     report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_second.rpt
     set before [cell_snapshot]
     global_route -start_incremental
-    repair_routed $before
+    repair_routed $before $out_dir/${design}_second.spef
     global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
 route_changed second $out_dir/drc_second.rpt
