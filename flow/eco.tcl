@@ -222,7 +222,7 @@ if {$resume_at eq ""} {
 # touch (run r14). Both name the net or pin in the log, so those nets lose
 # their wires and the route is tried once more in a fresh session. If that
 # fails too, a third session routes every signal net again from its guides.
-# The first and second repair routes resume so; the small routes of the
+# The three repair routes resume so; the small routes of the
 # antenna rounds retry in their own session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
@@ -284,7 +284,7 @@ proc route_changed {tag report} {
     set named [nets_in_route_errors $stage_log $offset]
     puts "incremental detailed route $tag failed ($message), [llength $named] nets named in its errors"
 
-    if {$tag in {first second}} {
+    if {$tag in {first second third}} {
         set retried [expr {[info exists ::env(ECO_NAMED_TRIED)] && $::env(ECO_NAMED_TRIED) eq $tag}]
         set channel [open $out_dir/resume_$tag.nets w]
         puts $channel [expr {[llength $named] && !$retried ? [lmap net $named { $net getName }] : "*"}]
@@ -327,12 +327,29 @@ if {$resume_at in {"" first}} {
     repair_routed $before $out_dir/${design}_second.spef
     global_route -end_incremental -congestion_report_file $out_dir/congestion_second.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
-route_changed second $out_dir/drc_second.rpt
+if {$resume_at in {"" second}} {
+    route_changed second $out_dir/drc_second.rpt
 
-# Each round's route can leave new long wires without a diode (run r10: one
-# round left 4 nets, two of them with none), so this pass takes up to three
-# rounds and stops at the first clean check.
-antenna_rounds $out_dir second 3
+    # Each round's route can leave new long wires without a diode (run r10: one
+    # round left 4 nets, two of them with none), so this pass takes up to three
+    # rounds and stops at the first clean check.
+    antenna_rounds $out_dir second 3
+
+    # Third repair on the final routes
+    # In run r22 the second repair reached +0.052 ns on its own estimates, and
+    # its route and diodes left -0.246 ns on 6 endpoints. The last routes are
+    # extracted and repaired once more in the same way.
+    extract_routes $out_dir/${design}_third.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_third.rpt
+    set before [cell_snapshot]
+    global_route -start_incremental
+    repair_routed $before $out_dir/${design}_third.spef
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_third.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
+}
+route_changed third $out_dir/drc_third.rpt
+antenna_rounds $out_dir third 3
 
 # Repeaters on what the diode rounds leave
 # A sink that already has every diode that fits (GRT-0243, runs r11 to r13:
