@@ -22,7 +22,7 @@ table, the list of open items and the sign-off record
 ``r09-eco-release``. Release 1.0 is commit 8d25c5c. Later commits change
 the ECO stage, the clock tree's leaves, the global route, the extraction
 rules and parts of the RTL (run records ``r10-eco-second-repair`` to
-``r20-matrix-placement``) and are not part of it.
+``r22-eco-estimates``) and are not part of it.
 
 Contents
 ========

@@ -272,15 +272,15 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - not run
      - not measured
    * - ``r21-rtl-fixes-run``
-     - ed812f0 (clean checkout)
-     - ECO stage, not finished in the session
-     - not counted
-     - -1.934 (detailed routes, before the ECO)
-     - not measured
-     - +0.072 (detailed routes, before the ECO)
+     - ed812f0 (clean checkout, restarted at the ECO on bd48eec)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,764
+     - -1.596
+     - -23.69
+     - +0.065
      - 0
-     - 0 (detailed route)
-     - not measured
+     - clean
+     - 0.98
    * - ``r21-rtl-fixes-run`` (r21b)
      - 647bef2
      - global route antenna rounds, stopped
@@ -291,3 +291,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - not run
      - not measured
+   * - ``r22-eco-estimates``
+     - 49b6d5d (r21's build up to the detailed route)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,764
+     - -0.256
+     - -0.701
+     - +0.075
+     - 0
+     - clean
+     - 0.98

@@ -11,12 +11,15 @@ fast-forwarded to 252929e. The commits in between change documents, unit
 tests, the bench, the model and ``signoff/pending``, and no flow script,
 constraint, RTL file or sign-off configuration, so no stage was redone.
 
-The run did not reach sign-off before the session had to land. The global
-route stage took 11,965 s, against 4,433 s in r19, and the ECO stage began
-4 h 10 min after the start. The figures below are the flow's own, at ss with
-placement or global-route parasitics. No sign-off figure of the new RTL
-exists yet, so the README and ``signoff/pending`` still quote run r19,
-which has the RTL before the fixes.
+The first start did not reach sign-off. The global route stage took
+11,965 s, against 4,433 s in r19, and the ECO stage began 4 h 10 min after
+the start, too late to finish. The build folder was kept, and
+``make signoff SIGNOFF_ARGS=--record`` was started again in the same
+checkout, fast-forwarded to bd48eec (documents and run records only). The stage
+hashes kept everything up to the detailed route, and the ECO stage, the
+hand-off views, sign-off and the project's scripts ran from there. The ECO
+repeated the first attempt's figures to the digit. Run r22 then took the
+same detailed route through a corrected ECO (``r22-eco-estimates.rst``).
 
 Stages
 ======
@@ -99,8 +102,8 @@ r19, a full run needs about 5 h 40 min to GDS and 1 h 10 min more for
 sign-off, more than a session allows before it must land, so the next full
 run must start at the beginning of a session or the stage must get faster.
 
-Detailed route and the start of the ECO
-=======================================
+Detailed route and the ECO
+==========================
 
 The detailed route took 2,200 s and ended with 0 violations. The ECO
 stage's first extraction of the detailed routes (the kit's maximum RC at
@@ -119,8 +122,39 @@ session, which routed clean after two passes. The second extraction read
 misses (r19: -3.014 ns, 407 and 16). The second repair left -1.251 ns on
 21 endpoints (r19: -0.280 ns on 10), led by ``matrix.f_los[1][23]_reg``,
 and could not buffer the net of ``wire12114`` (RSZ-0075), whose input slew
-read 8.84 ns against 1.0. The stage was still running when the session
-landed.
+read 8.84 ns against 1.0. The cause was found in r22: the ECO's resizer had
+no parasitics source for the nets it changed, so no rebuffering move could
+work in any run up to this one. After three more antenna rounds and one
+repeater the final extraction read -1.455 ns and +0.068 ns. The ECO stage
+took 4,463 s.
+
+Sign-off
+========
+
+::
+
+    SIGNOFF OPEN vdfll (not signed off): 24 passed; open: mutants, slack, clocks, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup in func at ss missed by 1.596 ns on 24 of 26,910 endpoints (23.69 ns
+in all), from ``matrix.fetched[10]_reg`` to ``matrix.f_los[1][23]_reg``
+through ``wire12114``. Hold held at +0.065 ns (ff). At ss 1,180 pins were
+over the slew limit (worst ``wire12114/A`` at 9.02 ns) and 16 over
+capacitance. Clock-pin slew at tt reached 239.99 ps on 121 of 13,192 pins,
+led by ``ring.din[6]_reg``. Mutants were 24 of 30 and 17 of 20, as before
+the fixes. Routing, antennas, DRC, LVS, IR drop, crossings, equivalence and
+the gate-level bench passed. ``make report-final`` read 4.784 ns of
+insertion, 1.048 ns of skew, the SRAM group 0.251 ns off its schedule, 0.82%
+hold buffers and 1.040 ns of SRAM read setup slack (estimate). The scan
+shift simulation, the four-state reset simulation, ``make check-floorplan``
+and the hand-off model check passed.
+
+The route of the worst net shows where the time goes. The pins of the net
+from ``wire12115`` to ``wire12114`` span a box of 1,103 um half-perimeter,
+but the net was routed over 6,316 um (2,647 um on met1, 2,931 um on met2),
+out to x = 720 um and to both the south and the north edge of the core. The detailed route database has 38 nets routed at more than
+three times the half-perimeter of their pins, 30 of them more than 500 um
+longer, 69 mm in all.
 
 Trial r21b: repair buffers moved back into their nets' boxes
 ============================================================
@@ -145,6 +179,6 @@ tested.
 Not run
 =======
 
-The ECO stage, GDS, the hand-off views, sign-off and the project's own
-scripts of ``make signoff`` did not finish for r21 within the session. The CI flow (through placement, ``signoff run --early``, the
-floorplan and scan checks) passed on 1cc4a35 with the new RTL.
+Trial r21b was stopped in its diode rounds, so its detailed route and
+sign-off were not run. The detour figures above were read by a script
+outside the flow.

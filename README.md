@@ -9,57 +9,57 @@ under the refined words for long coherent sums. The block is flat, in
 sky130hd, with ten OpenRAM SRAM macros, and its target is sign-off at 75 MHz
 at ss, 1.60 V, 100 C.
 
-![Routed design](runs/r19-route.png)
+![Routed design](runs/r22-route.png)
 
 The design is **not signed off**. Release 1.0 (see doc/release_notes.rst) is
-run r09. The latest full run is r19 (pictured): the whole flow from a clean
-checkout to a routed, repaired and filled database, GDS and the hand-off
-views. Routing, antennas, DRC, LVS, parasitics, placement, IR drop,
-crossings, equivalence and the gate-level bench pass. Setup at ss misses by
-0.67 ns on 12 endpoints, the clock tree misses its insertion, skew and
-clock-pin slew limits, and slew and mutant items remain open. Each item is listed below,
-in `signoff/pending` and in runs/. Run r19 has the RTL from before the four
-defect fixes listed under RTL freeze. Run r21 of the fixed RTL reached
-the ECO stage and has no sign-off figures yet
-(`runs/r21-rtl-fixes-run.rst`).
+run r09. The latest full run is r22 (pictured), on the RTL with the four
+defect fixes listed under RTL freeze: placement, tree and routes from run
+r21's clean checkout, then the ECO stage with a parasitics source for its
+repair, GDS and the hand-off views. Routing, antennas, DRC, LVS,
+parasitics, placement, IR drop, crossings, equivalence and the gate-level
+bench pass. Setup at ss misses by 0.256 ns on 6 endpoints, the clock tree
+misses its insertion, skew and clock-pin slew limits, and slew and mutant
+items remain open. Each item is listed below, in `signoff/pending` and in
+runs/.
 
 ## Targets and results
 
-Every figure below comes from run r19, `make signoff SIGNOFF_ARGS=--record`
-on 8 threads from a clean checkout of 0d60036, the RTL before the four
-defect fixes (`runs/signoff.csv`, and
-`runs/r19-eco-incremental-routes.rst`), unless the last column names
-another run. Its sign-off verdict was
-SIGNOFF OPEN with 24 checks passed and four open: mutants, slack, clocks
-and electrical, each on its row in `signoff/pending`.
+Every figure below comes from run r22, `make signoff SIGNOFF_ARGS=--record`
+on 8 threads from a clean checkout of 49b6d5d whose build folder held run
+r21's stages up to the detailed route (`runs/signoff.csv`,
+`runs/r22-eco-estimates.rst` and `runs/r21-rtl-fixes-run.rst`), unless the
+last column names another run. Its sign-off verdict was SIGNOFF OPEN with
+24 checks passed and four open: mutants, slack, clocks and electrical, each
+on its row in `signoff/pending`. The third ECO repair round of 4e46b17 came
+after it and is not in these figures.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, every mode and corner | met | func at ss: -0.666 ns, 12 of 26,906 endpoints (a repair buffer chain whose nets detour round the macro tiers); shift and the other corners met | sign-off |
-| hold, every mode and corner | met | met, worst +0.050 ns at ff | sign-off |
-| slew, capacitance, fanout | Liberty's and the SDC's | missed: 1,517 pins over the slew limit at ss, most of them antenna diodes clustered on a dozen long nets (worst 6.56 ns); 12 over capacitance | sign-off |
-| clock slew at register clock pins (typical) | at most 150 ps | 181.58 ps; 31 of 13,189 pins over | sign-off |
-| port registers' clock arrival | within 0.5 ns of the mean | 0.512 ns on 1 of 284 registers | sign-off |
-| global route | no overflow | 0 overflow at adjustments 0.45, 0.35, 0.1, 0.1 | global route stage |
+| setup, every mode and corner | met | func at ss: -0.256 ns, 6 of 26,910 endpoints (a logic path of 20 stages into the correlator); shift and the other corners met | sign-off |
+| hold, every mode and corner | met | met, worst +0.075 ns at ff | sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's | missed: 816 pins over the slew limit at ss, 424 of them antenna diodes, the worst on nets routed far round their pins (7.69 ns); 12 over capacitance | sign-off |
+| clock slew at register clock pins (typical) | at most 150 ps | 241.54 ps; 121 of 13,192 pins over | sign-off |
+| port registers' clock arrival | within 0.5 ns of the mean | met | sign-off |
+| global route | no overflow | 0 overflow at adjustments 0.45, 0.35, 0.1, 0.1 | global route stage (r21) |
 | routing, LVS | clean | clean | sign-off |
 | antennas | clean | clean (two repeaters beside sinks that the diode rounds left) | sign-off |
 | DRC | clean | clean (density not checked by the deck) | sign-off |
-| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.637 ns | make report-final |
-| clk_core skew, unscheduled flops | at most 0.7 ns | 1.053 ns | make report-final |
-| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.285 ns, 35 ps over | make report-final |
-| hold buffers | under 8% of standard-cell area | 0.70% | make report-final |
-| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.424 ns (estimate, typical-only SRAM view) | make report-final |
-| SRAM read data hold | 0.2 ns | 0.552 ns at ss, 0.813 ns at ff | make report-final |
-| static IR drop (B4) | at most 3% per rail | 0.43% (7.76 mV on VGND), fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off |
-| scan | eight chains, shift and L8 exit | 13,152 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh |
+| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.781 ns | make report-final |
+| clk_core skew, unscheduled flops | at most 0.7 ns | 1.043 ns | make report-final |
+| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.252 ns, 2 ps over | make report-final |
+| hold buffers | under 8% of standard-cell area | 0.82% | make report-final |
+| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.044 ns (estimate, typical-only SRAM view) | make report-final |
+| SRAM read data hold | 0.2 ns | 0.503 ns at ss, 0.804 ns at ff | make report-final |
+| static IR drop (B4) | at most 3% per rail | 0.43% (7.75 mV on VGND), fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off |
+| scan | eight chains, shift and L8 exit | 13,153 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
 | equivalence, structure, crossings | proved, listed | pass | sign-off |
 | RTL register correspondence | every register paired | pass | sign-off |
 | gate-level bench | every run on both netlists | 22 of 22 pass | sign-off |
 | coverage | 90% of lines and branches | 98.1% of lines, 93.8% of branches | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 24 of 30 and 17 of 20, also on the fixed RTL (survivors listed in `signoff/pending`, reasons in `tb/README.rst`) | sign-off |
-| throughput (`bench_ms_cycles`) | at most 75,000 | 66,945 in the bench workload (three replays, 22 scalar updates an epoch), the same on the fixed RTL | sign-off goals |
-| utilization at floorplan | 45% on scan netlist, taps and macros | 45.28% in the frozen outline | make check-floorplan |
+| mutants | 26 of 30 and 14 of 20 | 24 of 30 and 17 of 20 (survivors listed in `signoff/pending`, reasons in `tb/README.rst`) | sign-off |
+| throughput (`bench_ms_cycles`) | at most 75,000 | 66,945 in the bench workload (three replays, 22 scalar updates an epoch) | sign-off goals |
+| utilization at floorplan | 45% on scan netlist, taps and macros | 45.30% in the frozen outline | make check-floorplan |
 | outline | 2:1, long side north, fixed at freeze | 3,794.08 x 1,897.04 um | sign-off goals |
 | covariance loop | at most 6 cycles | 6 cycles | tests/unit/matrix_array |
 | NCO phase accumulators | update every cycle | checked by a unit-test assertion | tests/unit/correlator |
@@ -85,7 +85,8 @@ a stage of its own for the correlator's ring samples and shorter cones in
 the packer (setup, runs r10 and r11), a fresh status copy after presetn (a
 bench check that failed), and a register for the packer's block sum and a
 one-hot multiplicand select in the MAC lanes (setup, run r12). They bring
-the scan flops to 13,152 (run r15). After run r19 four defects were mended,
+the scan flops to 13,152 (run r15). After run r19 four defects were mended
+(13,153 scan flops in run r21),
 each with a unit test that fails on the earlier RTL: the core now gets its
 configuration reload whatever the order in which the resets end, commits a
 captured configuration three edges after capture so that a presetn at the
@@ -135,45 +136,48 @@ from the model.
 ## Status
 
 The flow runs from a clean checkout through placement in CI (about 16
-minutes), and `make signoff` takes it on through detailed routing, the ECO
-stage and fill to GDS in about 3 hours 35 minutes on 8 threads; the hand-off
-views, the sign-off run and the project's scripts take about 1 hour 10
-minutes more (run r19, with other runs beside it). In run r21 the global
-route stage alone took 3 hours 19 minutes, most of it in timing repair on
-the global routes, against 74 minutes in r19. The target fails while any
-check or script fails, as it did in r19.
+minutes). In run r21, `make signoff` took 4 hours 6 minutes on 8 threads
+through detailed routing, of which 3 hours 19 minutes went to the global
+route stage, most of it in timing repair on the global routes (74 minutes
+in r19 with the same scripts). The ECO stage took 62 minutes in r22, and
+GDS, the hand-off views, the sign-off run and the project's scripts about
+53 minutes more, so a full run takes about 6 hours.
+The target fails while any check or script fails, as it did in r22.
 
-- Setup. Since trial r17 the global router assigns layers with its
-  resistance-aware option and ranks the worst tenth of the nets first, and
-  since run r19 the ECO's incremental routes do the same. The sign-off miss
-  went from 3.446 ns on 382 endpoints (r15) to 2.305 ns on 102 (r18) and
-  0.666 ns on 12 (r19). The worst path runs through a repair buffer that
-  the global route stage put on the south edge of the core, about 800 um
-  south of its driver and its load, and the ECO reroutes its nets but never
-  moves it. That stage leaves 196 repair buffers more than 300 um outside
-  the box of their driver and loads. Trial r21b moved 470 of them back
-  into their boxes before the reroute, and the global route read -0.445 ns
-  against -0.436 ns without the move, so the step was not kept.
+- Setup. Up to run r21 the ECO's resizer had no parasitics source for the
+  nets it changed, so its setup repair could size cells and swap pins but
+  never rebuffer (every attempt ended in `RSZ-0075`). Run r22 gives it
+  placement estimates under the extracted SPEF, and on the same routes the
+  sign-off miss went from 1.596 ns on 24 endpoints (r21) to 0.256 ns on 6.
+  The worst path is now a logic path that the ECO's last repair mended on
+  its own estimates and its route and diodes took back, so the ECO now
+  repairs a third time on the last routes (4e46b17), which no full run has
+  yet tested.
+- Detoured nets. The detailed route takes some nets far round their pins:
+  r22's final database has 33 nets routed at more than three times the
+  half-perimeter of their pins, 63 mm longer in all. Most of the worst slew
+  and capacitance misses sit on them, and the ECO's resizer, which
+  estimates a changed net as a Steiner tree over its pins, does not see the
+  detour.
 - Placement. The matrix unit was placed on one side of the upper
-  covariance tier in trial r20, to take its wires out of the gaps. Packed
-  into the channel it cut those nets from 542 to 210, but its global route
-  overflowed. The flow keeps r18's placement.
+  covariance tier in trial r20, to take its wires out of the gaps, but its
+  global route overflowed. The APB unit sits near the die's middle, 1.7 mm
+  east of its pins, so `apb_prdata` runs long wires to the north edge.
 - Extraction. The ECO, `make report-final` and the hand-off views extract
   with the kit's maximum RC rules at ss and minimum at ff, with the kit's
   contact resistances, as sign-off does.
 - ECO stage. A detailed route that stops with an error (`DRT-1231`, a pin
   without an access point) is resumed in a fresh session with the named
-  nets' wires removed. Runs r18 and r19 both went that way.
-- Clock tree. Insertion (4.637 ns) and skew (1.053 ns) still miss, and the
-  SRAM group lands 35 ps outside its 0.25 ns window. The farthest groups
+  nets' wires removed. Runs r18 to r22 all went that way once.
+- Clock tree. Insertion (4.781 ns) and skew (1.043 ns) still miss, and the
+  SRAM group lands 2 ps outside its 0.25 ns window. The farthest groups
   need about 3 mm of trunk from the port, and the rest of the tree is
   delayed to meet them. Three different trees have missed the insertion
-  limit (runs r06, r07 and r08 to r19). Clock-pin slew is over on 31 pins
-  (181.58 ps).
-- Slew misses (1,517 pins at ss). Most are antenna diodes: the diode rounds
-  of the global route stage and the ECO leave 66 to 88 diodes on each of a
-  dozen long two-pin nets between repair buffers, and every diode pin
-  counts. A repeater would serve those nets better.
+  limit (runs r06, r07 and r08 to r22). Clock-pin slew is over on 121 pins
+  (241.54 ps), led by the ring wrapper's write registers.
+- Slew misses (816 pins at ss). 424 are antenna diodes in clusters on long
+  nets, where every diode pin counts; most of the worst are on the detoured
+  nets above.
 - Mutants: 24 of 30 and 17 of 20. Survivors 3, 10, 12, 16 and 24 were
   each run beside the unmutated RTL on every bench input with all ports
   compared in every cycle, and `tb/README.rst` gives the reason why no
@@ -183,5 +187,5 @@ check or script fails, as it did in r19.
   catches it, but unit tests do not count in the sign-off draw.
 
 Every item is in `signoff/pending` with its figure, and the run records
-`runs/r19-eco-incremental-routes.rst` and `runs/r20-matrix-placement.rst`
-give the causes and the next changes.
+`runs/r21-rtl-fixes-run.rst` and `runs/r22-eco-estimates.rst` give the
+causes and the next changes.
