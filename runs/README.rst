@@ -301,3 +301,13 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - clean
      - 0.98
+   * - ``r23-third-repair``
+     - 4e46b17 (r21's build up to the detailed route)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,764
+     - -0.208
+     - -0.568
+     - +0.075
+     - 0
+     - clean
+     - 0.98

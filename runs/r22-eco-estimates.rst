@@ -112,7 +112,7 @@ The verdict was::
    * - slew and capacitance misses at ss
      - 1,517 and 12
      - 1,180 and 16
-     - 816 (424 of them diode pins) and 12
+     - 816 and 12
    * - clock-pin slew at tt
      - 181.58 ps, 31 pins
      - 239.99 ps, 121 pins
@@ -173,6 +173,9 @@ nets, 28 of them more than 500 um longer than their box, 63 mm in all; the
 ECO reroutes a net only when it changes a cell on it, so these keep the
 detailed route's path. The ECO's resizer cannot see those detours, since
 its estimate of a changed net is a Steiner tree over the pins.
+
+Sign-off's slew report at ss lists 931 pins, 424 of them antenna diode
+pins in clusters on long nets.
 
 The project's scripts ran as part of ``make signoff``. ``make report-final``
 failed on insertion, skew, the SRAM group's schedule and SRAM read setup

@@ -9,47 +9,46 @@ under the refined words for long coherent sums. The block is flat, in
 sky130hd, with ten OpenRAM SRAM macros, and its target is sign-off at 75 MHz
 at ss, 1.60 V, 100 C.
 
-![Routed design](runs/r22-route.png)
+![Routed design](runs/r23-route.png)
 
 The design is **not signed off**. Release 1.0 (see doc/release_notes.rst) is
-run r09. The latest full run is r22 (pictured), on the RTL with the four
+run r09. The latest full run is r23 (pictured), on the RTL with the four
 defect fixes listed under RTL freeze: placement, tree and routes from run
 r21's clean checkout, then the ECO stage with a parasitics source for its
-repair, GDS and the hand-off views. Routing, antennas, DRC, LVS,
+repairs and a third repair round, GDS and the hand-off views. Routing, antennas, DRC, LVS,
 parasitics, placement, IR drop, crossings, equivalence and the gate-level
-bench pass. Setup at ss misses by 0.256 ns on 6 endpoints, the clock tree
+bench pass. Setup at ss misses by 0.208 ns on 4 endpoints, the clock tree
 misses its insertion, skew and clock-pin slew limits, and slew and mutant
 items remain open. Each item is listed below, in `signoff/pending` and in
 runs/.
 
 ## Targets and results
 
-Every figure below comes from run r22, `make signoff SIGNOFF_ARGS=--record`
-on 8 threads from a clean checkout of 49b6d5d whose build folder held run
+Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record`
+on 8 threads from a clean checkout of 4e46b17 whose build folder held run
 r21's stages up to the detailed route (`runs/signoff.csv`,
-`runs/r22-eco-estimates.rst` and `runs/r21-rtl-fixes-run.rst`), unless the
-last column names another run. Its sign-off verdict was SIGNOFF OPEN with
+`runs/r23-third-repair.rst`, `runs/r22-eco-estimates.rst` and
+`runs/r21-rtl-fixes-run.rst`), unless the last column names another run. Its sign-off verdict was SIGNOFF OPEN with
 24 checks passed and four open: mutants, slack, clocks and electrical, each
-on its row in `signoff/pending`. The third ECO repair round of 4e46b17 came
-after it and is not in these figures.
+on its row in `signoff/pending`.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, every mode and corner | met | func at ss: -0.256 ns, 6 of 26,910 endpoints (a logic path of 20 stages into the correlator); shift and the other corners met | sign-off |
+| setup, every mode and corner | met | func at ss: -0.208 ns, 4 of 26,910 endpoints (a covariance read register into a MAC lane over a long wire); shift and the other corners met | sign-off |
 | hold, every mode and corner | met | met, worst +0.075 ns at ff | sign-off |
-| slew, capacitance, fanout | Liberty's and the SDC's | missed: 816 pins over the slew limit at ss, 424 of them antenna diodes, the worst on nets routed far round their pins (7.69 ns); 12 over capacitance | sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's | missed: 544 pins over the slew limit at ss, the worst on nets routed far round their pins (7.67 ns); 13 over capacitance | sign-off |
 | clock slew at register clock pins (typical) | at most 150 ps | 241.54 ps; 121 of 13,192 pins over | sign-off |
 | port registers' clock arrival | within 0.5 ns of the mean | met | sign-off |
 | global route | no overflow | 0 overflow at adjustments 0.45, 0.35, 0.1, 0.1 | global route stage (r21) |
 | routing, LVS | clean | clean | sign-off |
 | antennas | clean | clean (two repeaters beside sinks that the diode rounds left) | sign-off |
 | DRC | clean | clean (density not checked by the deck) | sign-off |
-| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.781 ns | make report-final |
-| clk_core skew, unscheduled flops | at most 0.7 ns | 1.043 ns | make report-final |
-| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.252 ns, 2 ps over | make report-final |
+| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.782 ns | make report-final |
+| clk_core skew, unscheduled flops | at most 0.7 ns | 1.044 ns | make report-final |
+| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.259 ns, 9 ps over | make report-final |
 | hold buffers | under 8% of standard-cell area | 0.82% | make report-final |
 | SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.044 ns (estimate, typical-only SRAM view) | make report-final |
-| SRAM read data hold | 0.2 ns | 0.503 ns at ss, 0.804 ns at ff | make report-final |
+| SRAM read data hold | 0.2 ns | 0.504 ns at ss, 0.804 ns at ff | make report-final |
 | static IR drop (B4) | at most 3% per rail | 0.43% (7.75 mV on VGND), fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off |
 | scan | eight chains, shift and L8 exit | 13,153 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
@@ -139,20 +138,20 @@ The flow runs from a clean checkout through placement in CI (about 16
 minutes). In run r21, `make signoff` took 4 hours 6 minutes on 8 threads
 through detailed routing, of which 3 hours 19 minutes went to the global
 route stage, most of it in timing repair on the global routes (74 minutes
-in r19 with the same scripts). The ECO stage took 62 minutes in r22, and
+in r19 with the same scripts). The ECO stage took 59 minutes in r23, and
 GDS, the hand-off views, the sign-off run and the project's scripts about
 53 minutes more, so a full run takes about 6 hours.
-The target fails while any check or script fails, as it did in r22.
+The target fails while any check or script fails, as it did in r23.
 
 - Setup. Up to run r21 the ECO's resizer had no parasitics source for the
   nets it changed, so its setup repair could size cells and swap pins but
-  never rebuffer (every attempt ended in `RSZ-0075`). Run r22 gives it
+  never rebuffer (every attempt ended in `RSZ-0075`). Since run r22 it has
   placement estimates under the extracted SPEF, and on the same routes the
   sign-off miss went from 1.596 ns on 24 endpoints (r21) to 0.256 ns on 6.
-  The worst path is now a logic path that the ECO's last repair mended on
-  its own estimates and its route and diodes took back, so the ECO now
-  repairs a third time on the last routes (4e46b17), which no full run has
-  yet tested.
+  A third repair round on the last routes (r23) took it to 0.208 ns on 4.
+  Each round reaches positive slack on the repair's own estimates and
+  loses 0.23 to 0.47 ns to the route and diodes that follow, so a larger
+  repair margin is the next change.
 - Detoured nets. The detailed route takes some nets far round their pins:
   r22's final database has 33 nets routed at more than three times the
   half-perimeter of their pins, 63 mm longer in all. Most of the worst slew
@@ -168,16 +167,16 @@ The target fails while any check or script fails, as it did in r22.
   contact resistances, as sign-off does.
 - ECO stage. A detailed route that stops with an error (`DRT-1231`, a pin
   without an access point) is resumed in a fresh session with the named
-  nets' wires removed. Runs r18 to r22 all went that way once.
-- Clock tree. Insertion (4.781 ns) and skew (1.043 ns) still miss, and the
-  SRAM group lands 2 ps outside its 0.25 ns window. The farthest groups
+  nets' wires removed. Runs r18 to r23 all went that way once.
+- Clock tree. Insertion (4.782 ns) and skew (1.044 ns) still miss, and the
+  SRAM group lands 9 ps outside its 0.25 ns window. The farthest groups
   need about 3 mm of trunk from the port, and the rest of the tree is
   delayed to meet them. Three different trees have missed the insertion
-  limit (runs r06, r07 and r08 to r22). Clock-pin slew is over on 121 pins
+  limit (runs r06, r07 and r08 to r23). Clock-pin slew is over on 121 pins
   (241.54 ps), led by the ring wrapper's write registers.
-- Slew misses (816 pins at ss). 424 are antenna diodes in clusters on long
-  nets, where every diode pin counts; most of the worst are on the detoured
-  nets above.
+- Slew misses (544 pins at ss). The third round cut the antenna diode pins
+  in the slew report from 424 to 156, and most of the worst misses are on
+  the detoured nets above.
 - Mutants: 24 of 30 and 17 of 20. Survivors 3, 10, 12, 16 and 24 were
   each run beside the unmutated RTL on every bench input with all ports
   compared in every cycle, and `tb/README.rst` gives the reason why no
@@ -187,5 +186,6 @@ The target fails while any check or script fails, as it did in r22.
   catches it, but unit tests do not count in the sign-off draw.
 
 Every item is in `signoff/pending` with its figure, and the run records
-`runs/r21-rtl-fixes-run.rst` and `runs/r22-eco-estimates.rst` give the
+`runs/r21-rtl-fixes-run.rst`, `runs/r22-eco-estimates.rst` and
+`runs/r23-third-repair.rst` give the
 causes and the next changes.
