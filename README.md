@@ -15,9 +15,9 @@ The design is **not signed off**. Release 1.0 (see doc/release_notes.rst) is
 run r09. The latest full run is r23 (pictured), on the RTL with the four
 defect fixes listed under RTL freeze: placement, tree and routes from run
 r21's clean checkout, then the ECO stage with a parasitics source for its
-repairs and a third repair round, GDS and the hand-off views. Routing, antennas, DRC, LVS,
-parasitics, placement, IR drop, crossings, equivalence and the gate-level
-bench pass. Setup at ss misses by 0.208 ns on 4 endpoints, the clock tree
+repairs and a third repair round, GDS and the hand-off views. Routing,
+antennas, DRC, LVS, parasitics, placement, IR drop, crossings, equivalence
+and the gate-level bench pass. Setup at ss misses by 0.208 ns on 4 endpoints, the clock tree
 misses its insertion, skew and clock-pin slew limits, and slew and mutant
 items remain open. Each item is listed below, in `signoff/pending` and in
 runs/.
@@ -28,9 +28,9 @@ Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record`
 on 8 threads from a clean checkout of 4e46b17 whose build folder held run
 r21's stages up to the detailed route (`runs/signoff.csv`,
 `runs/r23-third-repair.rst`, `runs/r22-eco-estimates.rst` and
-`runs/r21-rtl-fixes-run.rst`), unless the last column names another run. Its sign-off verdict was SIGNOFF OPEN with
-24 checks passed and four open: mutants, slack, clocks and electrical, each
-on its row in `signoff/pending`.
+`runs/r21-rtl-fixes-run.rst`), unless the last column names another run.
+Its sign-off verdict was SIGNOFF OPEN with 24 checks passed and four open:
+mutants, slack, clocks and electrical, each on its row in `signoff/pending`.
 
 | target | limit | result | from |
 |---|---|---|---|
@@ -140,8 +140,7 @@ through detailed routing, of which 3 hours 19 minutes went to the global
 route stage, most of it in timing repair on the global routes (74 minutes
 in r19 with the same scripts). The ECO stage took 59 minutes in r23, and
 GDS, the hand-off views, the sign-off run and the project's scripts about
-53 minutes more, so a full run takes about 6 hours.
-The target fails while any check or script fails, as it did in r23.
+53 minutes more, so a full run takes about 6 hours. The target fails while any check or script fails, as it did in r23.
 
 - Setup. Up to run r21 the ECO's resizer had no parasitics source for the
   nets it changed, so its setup repair could size cells and swap pins but
@@ -174,8 +173,8 @@ The target fails while any check or script fails, as it did in r23.
   delayed to meet them. Three different trees have missed the insertion
   limit (runs r06, r07 and r08 to r23). Clock-pin slew is over on 121 pins
   (241.54 ps), led by the ring wrapper's write registers.
-- Slew misses (544 pins at ss). The third round cut the antenna diode pins
-  in the slew report from 424 to 156, and most of the worst misses are on
+- Slew misses (544 pins at ss). From r22 to r23 the antenna diode pins in
+  the slew report fell from 424 to 156, and most of the worst misses are on
   the detoured nets above.
 - Mutants: 24 of 30 and 17 of 20. Survivors 3, 10, 12, 16 and 24 were
   each run beside the unmutated RTL on every bench input with all ports
@@ -187,5 +186,4 @@ The target fails while any check or script fails, as it did in r23.
 
 Every item is in `signoff/pending` with its figure, and the run records
 `runs/r21-rtl-fixes-run.rst`, `runs/r22-eco-estimates.rst` and
-`runs/r23-third-repair.rst` give the
-causes and the next changes.
+`runs/r23-third-repair.rst` give the causes and the next changes.
