@@ -41,12 +41,15 @@ proc extract_routes {spef} {
     foreach corner $corners { read_spef -corner $corner ${base}_$corner.spef }
 }
 
-# Master, location and pin nets of every cell
+# Master, location and signal pin nets of every cell
 # The pin nets matter because the repair also swaps pins and removes buffers,
-# which moves loads to other nets without touching their cells.
+# which moves loads to other nets without touching their cells. Supply pins
+# are left out, since the cells that the global route stage added have them
+# unconnected until a global_connect.
 proc cell_state {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
@@ -93,10 +96,8 @@ proc diagonal_nets {} {
     return $found
 }
 
-# Slew, capacitance, setup and hold repair, then legal places for the new and
-# resized cells only: every cell that the repair left alone is locked while
-# the detailed placer runs. The wires of every net on a new, resized or moved
-# cell are removed, so that the incremental route takes them again.
+# Slew, capacitance, setup and hold repair, then legal places for what it
+# changed.
 # No gain buffering here: with it, repair_design rebuffered 26,235 nets of the
 # r08 database for 425 slew and 42 capacitance misses.
 # Up to run r16 the extraction here used the platform's nominal rules while
@@ -129,6 +130,14 @@ proc repair_routed {before spef} {
     repair_timing -hold -hold_margin $eco_hold_repair_margin -allow_setup_violations \
         -max_buffer_percent $hold_buffer_percent -max_utilization $route_repair_utilization
 
+    place_changed $before
+}
+
+# Legal places for the new, moved and resized cells only: every cell left
+# alone is locked while the detailed placer runs. The wires of every net on a
+# changed cell are removed, so that the incremental route takes them again.
+proc place_changed {before} {
+    set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         if {[cell_unchanged $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -162,6 +171,7 @@ proc repair_routed {before spef} {
     puts "ECO: $changed cells new or changed, [dict size $touched] nets to route again"
 }
 
+
 # Diodes on the nets that the detailed routes leave over the antenna ratio,
 # each round followed by a detailed route
 proc antenna_rounds {out_dir tag rounds} {
@@ -177,53 +187,15 @@ proc antenna_rounds {out_dir tag rounds} {
     }
 }
 
-# Session setup
-# The diode placer ignores padding, and the detailed placer gives each diode's
-# neighbours their sites back.
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-set_placement_padding -global -right 0
-set_placement_padding -masters $tie_cell -left 1 -right 1
-foreach {layer adjustment} $global_route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-if {$resume_at eq ""} {
-    # Parasitics of the routed wires
-    extract_routes $out_dir/$design.spef
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
-        > $out_dir/setup_before.rpt
-    set before [cell_snapshot]
-
-    # Diodes on the nets that the detailed routes leave over the antenna ratio
-    set violations [check_antennas -report_file $out_dir/antenna_before.rpt]
-    puts "antenna nets before the ECO: $violations"
-    if {$violations > 0} {
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
-    }
-
-    # Repair on the extracted wires
-    # The incremental routes assign layers as the global route stage does. In
-    # run r18 they did not, and the first repair route of 5,886 nets took the
-    # worst setup slack from -1.516 ns after repair to -3.428 ns.
-    global_route -start_incremental
-    repair_routed $before $out_dir/$design.spef
-    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
-}
-
 # The detailed router can still stop on nets that no check above flags: with
 # DRT-1010, a non-orthogonal wire (run r12, 138 errors on 116 nets), or with
 # DRT-1231, a pin without an access point on a cell that the repair did not
 # touch (run r14). Both name the net or pin in the log, so those nets lose
 # their wires and the route is tried once more in a fresh session. If that
 # fails too, a third session routes every signal net again from its guides.
-# The three repair routes resume so; the small routes of the
-# antenna rounds retry in their own session.
+# The three repair routes resume so. The route of the clock and read
+# register moves and the small routes of the antenna rounds retry in their
+# own session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
     set nets {}
@@ -303,6 +275,58 @@ proc route_changed {tag report} {
     puts "routing every signal net from its guides ($message)"
     destroy_wires [signal_nets]
     detailed_route -output_drc $report -verbose 1
+}
+
+# Session setup
+# The diode placer ignores padding, and the detailed placer gives each diode's
+# neighbours their sites back.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_placement_padding -global -right 0
+set_placement_padding -masters $tie_cell -left 1 -right 1
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+if {$resume_at eq ""} {
+    # Parasitics of the routed wires
+    extract_routes $out_dir/$design.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+        > $out_dir/setup_before.rpt
+
+    # SRAM read registers and clock leaves, routed and extracted again
+    set before [cell_snapshot]
+    global_route -start_incremental
+    source flow/eco_clock_reads.tcl
+    place_changed $before
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
+    route_changed clock $out_dir/drc_clock.rpt
+    write_db $out_dir/clock.odb
+    extract_routes $out_dir/${design}_clock.spef
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_clock.rpt
+    set before [cell_snapshot]
+
+    # Diodes on the nets that the detailed routes leave over the antenna ratio
+    set violations [check_antennas -report_file $out_dir/antenna_before.rpt]
+    puts "antenna nets before the ECO: $violations"
+    if {$violations > 0} {
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
+    }
+
+    # Repair on the extracted wires
+    # The incremental routes assign layers as the global route stage does. In
+    # run r18 they did not, and the first repair route of 5,886 nets took the
+    # worst setup slack from -1.516 ns after repair to -3.428 ns.
+    global_route -start_incremental
+    repair_routed $before $out_dir/${design}_clock.spef
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
 
 if {$resume_at in {"" first}} {

@@ -127,7 +127,7 @@ $(FLOW_BUILD)/route/vdfll.odb: $(FLOW_BUILD)/route/inputs.sha
 
 # ECO on the routed database: diodes, repair on the extracted wires and an
 # incremental route, then fill
-$(FLOW_BUILD)/eco/inputs.sha: flow/eco.tcl flow/extract.tcl flow/extraction.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
+$(FLOW_BUILD)/eco/inputs.sha: flow/eco.tcl flow/eco_clock_reads.tcl flow/extract.tcl flow/extraction.tcl flow/libraries.tcl flow/settings.tcl flow/settings_cts.tcl flow/settings_route.tcl \
 		constraints/func.sdc constraints/flow.sdc $(FLOW_BUILD)/route/vdfll.odb FORCE
 	$(input_hash)
 

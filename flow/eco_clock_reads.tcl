@@ -1,0 +1,443 @@
+# ECO moves on the routed database: SRAM read registers back to their data
+# pins, clock repeaters off their detours, split clock leaves and SRAM clock
+# pins on buffers of their own. Sourced by eco.tcl with the first extraction
+# loaded; every move is judged on those parasitics, made in the database, and
+# legalized and routed by the caller.
+
+# Geometry
+proc pin_xy {iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [pin_xy $iterm] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The centre of the pins, or the pin nearest to it where the centre lies on a macro
+proc sink_centre {iterms} {
+    set centre [centroid $iterms]
+    if {![on_macro {*}$centre]} { return $centre }
+    set best {}
+    foreach iterm $iterms {
+        set gap [distance $centre [pin_xy $iterm]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap [pin_xy $iterm]] }
+    }
+    return [lindex $best 1]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc place_at {inst x y} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc inst_xy {inst} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A point just outside the macro edge that holds the pin, clear of the halo
+proc beside_pin {iterm offset} {
+    global macro_halo
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [pin_xy $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {$macro_halo + $offset}]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    set edges [list \
+        [expr {$x - $x0}] [list [expr {$x0 - $gap}] $y] \
+        [expr {$x1 - $x}] [list [expr {$x1 + $gap}] $y] \
+        [expr {$y - $y0}] [list $x [expr {$y0 - $gap}]] \
+        [expr {$y1 - $y}] [list $x [expr {$y1 + $gap}]]]
+    set best {}
+    foreach {edge point} $edges {
+        if {$best eq "" || $edge < [lindex $best 0]} { set best [list $edge $point] }
+    }
+    return [lindex $best 1]
+}
+
+proc on_macro {x y} {
+    global macro_halo
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] / double($dbu) - $macro_halo && $x < [$box xMax] / double($dbu) + $macro_halo &&
+            $y > [$box yMin] / double($dbu) - $macro_halo && $y < [$box yMax] / double($dbu) + $macro_halo} { return 1 }
+    }
+    return 0
+}
+
+# Nets and cells
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc is_clock_buffer {inst} {
+    return [string match *__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match *clkp* [[$inst getMaster] getName]]}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_slew {iterm} {
+    return [get_property [sta_pin $iterm] slew_max]
+}
+
+# The port or clock gate at the head of a tree net, found up through buffers
+proc tree_source {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![is_clock_buffer $inst]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# A buffer of the same master beside the given one, driven from the same net
+set eco_clock_count 0
+proc clone_buffer {inst x y} {
+    global eco_clock_count
+    set block [ord::get_db_block]
+    set name eco_clock_$eco_clock_count
+    incr eco_clock_count
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm X] connect $net
+    place_at $clone $x $y
+    return $net
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Clock leaves: tree buffers that drive flops and no other tree buffer
+proc drives_flop {net} {
+    foreach iterm [net_loads $net] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} { return 1 }
+    }
+    return 0
+}
+
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+        set loads [net_loads $net]
+        if {![llength $loads]} continue
+        set leaf 1
+        foreach iterm $loads {
+            if {[is_clock_buffer [$iterm getInst]]} { set leaf 0; break }
+        }
+        if {$leaf && [drives_flop $net]} { lappend leaves [$driver getInst] }
+    }
+    return $leaves
+}
+
+# SRAM read registers
+# Read data leaves a macro after the falling edge, so each read register and
+# its load-enable mux must sit at the data pin. The placer of run r21 left
+# those of ring0, ring2 and the dump pair up to 780 um away, behind chains of
+# up to twelve repeaters (1.044 ns of read setup slack, and the data pins over
+# their capacitance limit). Such a register and its mux move beside the pin,
+# the repeaters go, and the register joins a new leaf near its new place.
+set eco_read_reach 50.0
+set eco_read_offset 4.0
+set eco_leaf_sinks 16
+
+proc read_chain {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} { return {} }
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_} $master]} {
+            lappend buffers $inst
+            set net [[$inst findITerm X] getNet]
+            continue
+        }
+        if {[is_register $inst]} { return [list $buffers $load {} $inst] }
+        if {![string match *__mux2_* $master]} { return {} }
+        set output [[$inst findITerm X] getNet]
+        set registers [net_loads $output]
+        if {[llength $registers] != 1 || ![is_register [[lindex $registers 0] getInst]]} { return {} }
+        return [list $buffers $load $inst [[lindex $registers 0] getInst]]
+    }
+}
+
+proc move_read_registers {} {
+    global eco_read_reach eco_read_offset eco_leaf_sinks
+    set block [ord::get_db_block]
+    set moved {}
+    set removed 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            if {![llength [net_loads [$iterm getNet]]]} continue
+            set chain [read_chain $iterm]
+            if {$chain eq ""} {
+                puts "ECO: [$macro getName]/[[$iterm getMTerm] getName] has no single read register, left alone"
+                continue
+            }
+            lassign $chain buffers end mux register
+            if {[distance [pin_xy $iterm] [pin_xy $end]] <= $eco_read_reach} continue
+
+            # Repeaters out, the mux or register straight on the data net
+            set data [$iterm getNet]
+            if {[llength $buffers]} {
+                $end disconnect
+                $end connect $data
+                foreach buffer $buffers {
+                    set net [[$buffer findITerm X] getNet]
+                    foreach load [$net getITerms] {
+                        if {[string match *__diode* [[[$load getInst] getMaster] getName]]} { odb::dbInst_destroy [$load getInst] }
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+            }
+            foreach load [$data getITerms] {
+                set inst [$load getInst]
+                if {[string match *__diode* [[$inst getMaster] getName]] &&
+                    [distance [pin_xy $iterm] [inst_xy $inst]] > $eco_read_reach} { odb::dbInst_destroy $inst }
+            }
+
+            lassign [beside_pin $iterm $eco_read_offset] x y
+            if {$mux ne ""} { place_at $mux $x $y }
+            place_at $register $x $y
+            dict lappend moved [$macro getName] $register
+        }
+    }
+
+    # New leaves, each a copy of the nearest leaf on the same tree
+    set leaves [clock_leaves]
+    set new_leaves 0
+    dict for {macro registers} $moved {
+        set clock_pins [lmap register $registers { $register findITerm CLK }]
+        set clock_pins [lsort -command {apply {{a b} {
+            expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}
+        }}} $clock_pins]
+        set groups [expr {int(ceil([llength $clock_pins] / double($eco_leaf_sinks)))}]
+        set size [expr {int(ceil([llength $clock_pins] / double($groups)))}]
+        for {set first 0} {$first < [llength $clock_pins]} {incr first $size} {
+            set group [lrange $clock_pins $first [expr {$first + $size - 1}]]
+            set source [tree_source [[lindex $group 0] getNet]]
+            set place [sink_centre $group]
+            set nearest ""
+            foreach leaf $leaves {
+                if {[tree_source [[$leaf findITerm X] getNet]] ne $source} continue
+                set gap [distance $place [inst_xy $leaf]]
+                if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $leaf] }
+            }
+            if {$nearest eq ""} { error "ECO: no clock leaf on $source for the read registers of $macro" }
+            move_loads $group [clone_buffer [lindex $nearest 1] {*}$place]
+            incr new_leaves
+        }
+        puts "ECO: $macro: [llength $registers] read registers moved to their pins"
+    }
+    puts "ECO: [dict size $moved] macros, $removed read data repeaters removed, $new_leaves new clock leaves"
+}
+
+# Clock repeaters off their detours
+# A macro gap repeater that the tree put on the far side of a macro after the
+# placement moved its loads (run r21: 330 um east and 920 um back west, the
+# latest 243 registers at 4.78 ns) moves to the corner of the direct route
+# that lies off the macros.
+set eco_detour_ratio 1.5
+set eco_detour_slack 100.0
+
+proc move_detoured_repeaters {} {
+    global eco_detour_ratio eco_detour_slack
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_gap* [$inst getName]] || ![is_clock_buffer $inst]} continue
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        set loads [net_loads [[$inst findITerm X] getNet]]
+        if {$driver eq "NULL" || ![llength $loads]} continue
+        set from [pin_xy $driver]
+        set to [centroid $loads]
+        set here [inst_xy $inst]
+        set direct [distance $from $to]
+        if {[distance $from $here] + [distance $here $to] <= $eco_detour_ratio * $direct + $eco_detour_slack} continue
+        set corner ""
+        foreach point [list [list [lindex $to 0] [lindex $from 1]] [list [lindex $from 0] [lindex $to 1]]] {
+            if {![on_macro {*}$point]} { set corner $point; break }
+        }
+        if {$corner eq ""} {
+            puts "ECO: [$inst getName] is on a detour and both corners of its route lie on macros"
+            continue
+        }
+        place_at $inst {*}$corner
+        puts "ECO: [$inst getName] moved from $here to $corner"
+        incr count
+    }
+    puts "ECO: $count clock repeaters moved off their detours"
+}
+
+# SRAM clock pins
+# A macro clock pin whose edge is slow, or whose arrival is near the edge of
+# its schedule, gets a buffer of its own beside it. A pin that arrives early
+# takes it behind its leaf, which delays it by one stage; one that is on time
+# or late takes a copy of its leaf, on the same tree net, which speeds it up.
+set eco_clock_slew_limit 0.20
+set eco_schedule_guard 0.18
+
+# Tied clock pins of unused macro ports have no arrival and give ""
+proc clock_pin_offset {iterm nominal} {
+    set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
+    if {![dict exists $arrival clk_core ss]} { return "" }
+    return [expr {[dict get $arrival clk_core ss] - $nominal}]
+}
+
+# {macro pin offset slew} for each pin that needs a buffer
+proc sram_clock_pins {nominal} {
+    global eco_clock_slew_limit eco_schedule_guard
+    set found {}
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach name {clk0 clk1} {
+            set iterm [$macro findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set offset [clock_pin_offset $iterm $nominal]
+            if {$offset eq ""} continue
+            set slew [pin_slew $iterm]
+            if {$slew > $eco_clock_slew_limit || abs($offset) > $eco_schedule_guard} { lappend found [list $iterm $offset $slew] }
+        }
+    }
+    return $found
+}
+
+proc buffer_sram_clocks {pins} {
+    global eco_clock_count clock_tree_buffers eco_read_offset
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $clock_tree_buffers end]]
+    foreach entry $pins {
+        lassign $entry iterm offset slew
+        set leaf [[net_driver [$iterm getNet]] getInst]
+        lassign [beside_pin $iterm $eco_read_offset] x y
+        if {$offset < 0} {
+            set buffer [odb::dbInst_create $block $master eco_clock_$eco_clock_count]
+            set net [odb::dbNet_create $block eco_clock_${eco_clock_count}_net]
+            incr eco_clock_count
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$iterm getNet]
+            [$buffer findITerm X] connect $net
+            place_at $buffer $x $y
+            set how "behind"
+        } else {
+            set net [clone_buffer $leaf $x $y]
+            set how "beside"
+        }
+        move_loads [list $iterm] $net
+        puts [format "ECO: %s/%s at %+.3f ns from nominal, slew %.3f ns, buffer %s %s" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] $slew $how [$leaf getName]]
+    }
+    puts "ECO: [llength $pins] SRAM clock pins on buffers of their own"
+}
+
+# Clock leaves over the slew limit
+# A leaf whose sinks see a slow edge at ss is split in two along its longer
+# side, each half with its own copy of the leaf buffer at its centre. The
+# tree builder's clusters of 20 sinks within 150 um were pulled to 300 to
+# 630 um by the wrappers' registers along the macro channels.
+proc slow_leaves {} {
+    global eco_clock_slew_limit
+    set found {}
+    foreach leaf [clock_leaves] {
+        foreach iterm [net_loads [[$leaf findITerm X] getNet]] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[pin_slew $iterm] > $eco_clock_slew_limit} { lappend found $leaf; break }
+        }
+    }
+    return $found
+}
+
+proc split_leaves {leaves} {
+    set count 0
+    foreach leaf $leaves {
+        set net [[$leaf findITerm X] getNet]
+        set sinks [lmap iterm [net_loads $net] { if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm }]
+        if {[llength $sinks] < 2} continue
+        set xs [lmap iterm $sinks { lindex [pin_xy $iterm] 0 }]
+        set ys [lmap iterm $sinks { lindex [pin_xy $iterm] 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index 0 [lmap iterm $sinks { list [lindex [pin_xy $iterm] $axis] $iterm }]]
+        set half [expr {[llength $sorted] / 2}]
+        set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
+        set second [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+        move_loads $second [clone_buffer $leaf {*}[sink_centre $second]]
+        place_at $leaf {*}[sink_centre $first]
+        incr count
+    }
+    puts "ECO: $count clock leaves split"
+}
+
+proc unscheduled_nominal {} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+    set total 0.0
+    dict for {pin corners} $latencies { set total [expr {$total + [dict get $corners ss]}] }
+    return [expr {$total / [dict size $latencies]}]
+}
+
+# Measurements first, since every edit below changes the timing graph
+set nominal [unscheduled_nominal]
+set sram_pins [sram_clock_pins $nominal]
+set split [slow_leaves]
+puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins and %d leaves to mend" \
+    [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split]]
+
+move_detoured_repeaters
+buffer_sram_clocks $sram_pins
+move_read_registers
+split_leaves $split
+global_connect
