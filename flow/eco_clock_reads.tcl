@@ -213,6 +213,32 @@ proc read_chain {iterm} {
     }
 }
 
+# The diode repair names a new diode ANTENNA_ and the count of those in the
+# block, and it crashed on a name that was still taken after diodes had been
+# removed. The highest numbers therefore move into the gaps.
+proc remove_diode {inst} {
+    global removed_diodes
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} { lappend removed_diodes $number }
+    odb::dbInst_destroy $inst
+}
+
+proc close_diode_gaps {} {
+    global removed_diodes
+    set block [ord::get_db_block]
+    set numbers [lsort -integer -decreasing [lmap inst [$block getInsts] {
+        if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} continue
+        set number
+    }]]
+    foreach gap [lsort -integer $removed_diodes] {
+        set highest [lindex $numbers 0]
+        if {$highest eq "" || $highest < $gap} break
+        [$block findInst ANTENNA_$highest] rename ANTENNA_$gap
+        set numbers [lrange $numbers 1 end]
+    }
+    puts "ECO: [llength $removed_diodes] diodes removed"
+}
+
+set removed_diodes {}
 proc move_read_registers {} {
     global eco_read_reach eco_read_offset eco_leaf_sinks
     set block [ord::get_db_block]
@@ -239,7 +265,7 @@ proc move_read_registers {} {
                 foreach buffer $buffers {
                     set net [[$buffer findITerm X] getNet]
                     foreach load [$net getITerms] {
-                        if {[string match *__diode* [[[$load getInst] getMaster] getName]]} { odb::dbInst_destroy [$load getInst] }
+                        if {[string match *__diode* [[[$load getInst] getMaster] getName]]} { remove_diode [$load getInst] }
                     }
                     odb::dbInst_destroy $buffer
                     odb::dbNet_destroy $net
@@ -249,7 +275,7 @@ proc move_read_registers {} {
             foreach load [$data getITerms] {
                 set inst [$load getInst]
                 if {[string match *__diode* [[$inst getMaster] getName]] &&
-                    [distance [pin_xy $iterm] [inst_xy $inst]] > $eco_read_reach} { odb::dbInst_destroy $inst }
+                    [distance [pin_xy $iterm] [inst_xy $inst]] > $eco_read_reach} { remove_diode $inst }
             }
 
             lassign [beside_pin $iterm $eco_read_offset] x y
@@ -439,5 +465,6 @@ puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins and %d l
 move_detoured_repeaters
 buffer_sram_clocks $sram_pins
 move_read_registers
+close_diode_gaps
 split_leaves $split
 global_connect

@@ -145,11 +145,14 @@ $(FLOW_BUILD)/final/vdfll.gds: $(FLOW_BUILD)/final/vdfll.odb
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
 
 # Clock tree, schedule, hold buffers and SRAM read figures against their
-# limits on the routed database, at ss and then ff (read data hold only)
+# limits on the routed database at ss, read data hold at ff, and the figures
+# that signoff/pending lists at ss and tt (clock pin slew)
 report-final: $(FLOW_BUILD)/final/vdfll.odb
-	@status=0; for corner in ss ff; do \
+	@status=0; for corner in ss tt ff; do \
+	    rm -f $(FLOW_BUILD)/final/clock_$$corner.rpt $(FLOW_BUILD)/final/listed_$$corner.rpt; \
 	    REPORT_CORNER=$$corner $(OPENROAD) flow/report_final.tcl > $(FLOW_BUILD)/final/report_final_$$corner.log 2>&1 || status=1; \
-	    cat $(FLOW_BUILD)/final/clock_$$corner.rpt 2>/dev/null || { tail -20 $(FLOW_BUILD)/final/report_final_$$corner.log; status=1; }; \
+	    reports=$$(ls $(FLOW_BUILD)/final/clock_$$corner.rpt $(FLOW_BUILD)/final/listed_$$corner.rpt 2>/dev/null); \
+	    if [ -n "$$reports" ]; then cat $$reports; else tail -20 $(FLOW_BUILD)/final/report_final_$$corner.log; status=1; fi; \
 	done; exit $$status
 
 include flow/handoff.mk

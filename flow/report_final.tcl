@@ -1,10 +1,15 @@
 source flow/settings.tcl
 source flow/extraction.tcl
+source flow/listed_figures.tcl
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "ss"}]
 set corners $corner
 set odb_file $build_dir/final/$design.odb
 if {[info exists ::env(CHECK_ODB)]} { set odb_file $::env(CHECK_ODB) }
 set out_dir [file dirname $odb_file]
+
+# The typical corner serves only the clock pin slew
+set cell_lib(tt) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set sram_lib(tt) $sram_libs
 
 read_db $odb_file
 source flow/libraries.tcl
@@ -19,5 +24,65 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-source flow/clock_figures.tcl
+set failed 0
+if {$corner ne "tt"} { source flow/clock_figures.tcl }
+
+# Listed figures
+# Each miss that signoff/pending lists must not grow. Clock pin slew is read
+# at tt over the register clock pins, against the 150 ps limit, and the
+# slowest SRAM clock pin is reported beside it.
+set listed {}
+if {$corner eq "ss"} {
+    set capacitance_pins [sta::max_capacitance_violation_count]
+    lappend listed \
+        "clk_core insertion delay" [expr {$latest * 1e9}] <= $listed_insertion_ns ns \
+        "clk_core skew" [expr {($slowest - $earliest) * 1e9}] <= $listed_skew_ns ns \
+        "arrival off schedule" $worst_error <= $listed_schedule_error_ns ns \
+        "SRAM read setup slack" $worst_read >= $listed_sram_read_setup_ns ns \
+        "pins over capacitance" $capacitance_pins <= $listed_capacitance_pins pins
+} elseif {$corner eq "tt"} {
+    set clock_pins {}
+    set slowest_edge 0.0
+    set slowest_edge_pin ""
+    set slowest_macro_edge 0.0
+    set slowest_macro_pin ""
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {[get_property $pin slew_max] * 1e3}]
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            if {$slew > $slowest_macro_edge} {
+                set slowest_macro_edge $slew
+                set slowest_macro_pin [get_full_name $pin]
+            }
+            continue
+        }
+        lappend clock_pins $pin
+        if {$slew > 150.0} { incr over }
+        if {$slew > $slowest_edge} {
+            set slowest_edge $slew
+            set slowest_edge_pin [get_full_name $pin]
+        }
+    }
+    if {![llength $clock_pins]} { error "no register clock pin" }
+    lappend listed \
+        "clock pin slew" $slowest_edge <= $listed_clock_pin_slew_ps ps \
+        "clock pins over 150 ps" $over <= $listed_clock_pins_over pins
+}
+if {[llength $listed]} {
+    set lines [list "listed figures at $corner, $wires"]
+    if {$corner eq "tt"} {
+        lappend lines "slowest clock edge at $slowest_edge_pin, [llength $clock_pins] register clock pins" \
+            [format "slowest SRAM clock edge at %s, %.2f ps" $slowest_macro_pin $slowest_macro_edge]
+    }
+    foreach {name value relation limit unit} $listed {
+        set verdict [expr "$value $relation $limit" ? {"PASS"} : {"FAIL"}]
+        if {$verdict eq "FAIL"} { incr failed }
+        set number [expr {$unit eq "pins" ? "%8d" : "%8.3f"}]
+        lappend lines [format "%-24s $number %-4s listed %s $number  %s" $name $value $unit $relation $limit $verdict]
+    }
+    set report [open $out_dir/listed_$corner.rpt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
 if {$failed} { exit 1 }
