@@ -306,8 +306,18 @@ if {$resume_at eq ""} {
     place_changed $before
     global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
     route_changed clock $out_dir/drc_clock.rpt
-    write_db $out_dir/clock.odb
     extract_routes $out_dir/${design}_clock.spef
+
+    # SRAM clock pins still off their schedule
+    set changes [sram_clock_corrections]
+    if {[llength $changes]} {
+        global_route -start_incremental
+        apply_sram_clock_corrections $changes
+        global_route -end_incremental -critical_nets_percentage $global_route_critical_percent -resistance_aware
+        route_changed schedule $out_dir/drc_schedule.rpt
+        extract_routes $out_dir/${design}_clock.spef
+    }
+    write_db $out_dir/clock.odb
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_clock.rpt

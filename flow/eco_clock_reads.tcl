@@ -133,10 +133,10 @@ proc tree_source {net} {
 
 # A buffer of the same master beside the given one, driven from the same net
 set eco_clock_count 0
-proc clone_buffer {inst x y} {
+proc clone_buffer {inst x y {kind ""}} {
     global eco_clock_count
     set block [ord::get_db_block]
-    set name eco_clock_$eco_clock_count
+    set name [expr {$kind eq "sram" ? "eco_sram_clock" : "eco_clock"}]_$eco_clock_count
     incr eco_clock_count
     set clone [odb::dbInst_create $block [$inst getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -352,11 +352,16 @@ proc move_detoured_repeaters {} {
 
 # SRAM clock pins
 # A macro clock pin whose edge is slow, or whose arrival is near the edge of
-# its schedule, gets a buffer of its own beside it. A pin that arrives early
-# takes it behind its leaf, which delays it by one stage; one that is on time
-# or late takes a copy of its leaf, on the same tree net, which speeds it up.
+# its schedule, gets a buffer of its own beside it. A pin that arrives more
+# than eco_schedule_early (ns) before the nominal takes it behind its leaf,
+# one stage later; any other takes a copy of its leaf on the leaf's own
+# input. How far either moves a pin depends on where its parent net runs
+# (run r24 trial: +0.24 to +0.49 ns behind, -0.10 to +0.15 ns as a copy),
+# so once routed and extracted, a pin still outside the guard is moved to
+# the other kind.
 set eco_clock_slew_limit 0.20
 set eco_schedule_guard 0.18
+set eco_schedule_early 0.15
 
 # Tied clock pins of unused macro ports have no arrival and give ""
 proc clock_pin_offset {iterm nominal} {
@@ -377,23 +382,23 @@ proc sram_clock_pins {nominal} {
             set offset [clock_pin_offset $iterm $nominal]
             if {$offset eq ""} continue
             set slew [pin_slew $iterm]
-            if {$slew > $eco_clock_slew_limit || abs($offset) > $eco_schedule_guard} { lappend found [list $iterm $offset $slew] }
+            if {$slew > $eco_clock_slew_limit || abs($offset) > $eco_schedule_guard * 1e-9} { lappend found [list $iterm $offset $slew] }
         }
     }
     return $found
 }
 
 proc buffer_sram_clocks {pins} {
-    global eco_clock_count clock_tree_buffers eco_read_offset
+    global eco_clock_count clock_tree_buffers eco_read_offset eco_schedule_early
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster [lindex $clock_tree_buffers end]]
     foreach entry $pins {
         lassign $entry iterm offset slew
         set leaf [[net_driver [$iterm getNet]] getInst]
         lassign [beside_pin $iterm $eco_read_offset] x y
-        if {$offset < 0} {
-            set buffer [odb::dbInst_create $block $master eco_clock_$eco_clock_count]
-            set net [odb::dbNet_create $block eco_clock_${eco_clock_count}_net]
+        if {$offset < -$eco_schedule_early * 1e-9} {
+            set buffer [odb::dbInst_create $block $master eco_sram_clock_$eco_clock_count]
+            set net [odb::dbNet_create $block eco_sram_clock_${eco_clock_count}_net]
             incr eco_clock_count
             $net setSigType CLOCK
             [$buffer findITerm A] connect [$iterm getNet]
@@ -401,7 +406,7 @@ proc buffer_sram_clocks {pins} {
             place_at $buffer $x $y
             set how "behind"
         } else {
-            set net [clone_buffer $leaf $x $y]
+            set net [clone_buffer $leaf $x $y sram]
             set how "beside"
         }
         move_loads [list $iterm] $net
@@ -448,6 +453,95 @@ proc split_leaves {leaves} {
     puts "ECO: $count clock leaves split"
 }
 
+# Registers on tree nets that also drive tree buffers sit one stage early,
+# and a slow one among them moves to the nearest leaf of its tree.
+proc slow_branch_sinks {} {
+    global eco_clock_slew_limit
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+        set loads [net_loads $net]
+        if {![llength [lmap iterm $loads { if {![is_clock_buffer [$iterm getInst]]} continue; set iterm }]]} continue
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]] && [pin_slew $iterm] > $eco_clock_slew_limit} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc move_to_leaves {iterms} {
+    set leaves [clock_leaves]
+    foreach iterm $iterms {
+        set source [tree_source [$iterm getNet]]
+        set nearest ""
+        foreach leaf $leaves {
+            if {[tree_source [[$leaf findITerm X] getNet]] ne $source} continue
+            set gap [distance [pin_xy $iterm] [inst_xy $leaf]]
+            if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $leaf] }
+        }
+        if {$nearest eq ""} { error "ECO: no clock leaf on $source for [[$iterm getInst] getName]" }
+        move_loads [list $iterm] [[[lindex $nearest 1] findITerm X] getNet]
+        puts "ECO: [[$iterm getInst] getName] moved onto [[lindex $nearest 1] getName]"
+    }
+}
+
+# After the route: an SRAM clock pin on a buffer of its own that is still
+# more than the guard off the nominal moves its buffer to the other kind, by
+# its input alone. A late pin behind a leaf goes onto the leaf's input; an
+# early copy goes onto a neighbouring leaf's output.
+proc sram_clock_corrections {} {
+    global eco_schedule_guard
+    set nominal [unscheduled_nominal]
+    set changes {}
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach name {clk0 clk1} {
+            set iterm [$macro findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set offset [clock_pin_offset $iterm $nominal]
+            if {$offset eq "" || abs($offset) <= $eco_schedule_guard * 1e-9} continue
+            set buffer [[net_driver [$iterm getNet]] getInst]
+            if {![string match eco_sram_clock_* [$buffer getName]]} continue
+            set input [[$buffer findITerm A] getNet]
+            set upstream [[net_driver $input] getInst]
+            set target ""
+            if {$offset > 0 && [drives_flop $input]} {
+                set target [[$upstream findITerm A] getNet]
+            } elseif {$offset < 0 && ![drives_flop $input]} {
+                foreach load [net_loads $input] {
+                    set inst [$load getInst]
+                    if {$inst ne $buffer && [is_clock_buffer $inst] && [drives_flop [[$inst findITerm X] getNet]]} {
+                        set target [[$inst findITerm X] getNet]
+                        break
+                    }
+                }
+            }
+            if {$target ne ""} { lappend changes [list $iterm $offset $buffer $target] }
+        }
+    }
+    return $changes
+}
+
+proc apply_sram_clock_corrections {changes} {
+    foreach change $changes {
+        lassign $change iterm offset buffer net
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+        foreach changed [list $old $net] {
+            set wire [$changed getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts [format "ECO: %s/%s at %+.3f ns from nominal, its buffer now on %s" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] [$net getName]]
+    }
+}
+
 proc unscheduled_nominal {} {
     set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
     set total 0.0
@@ -459,12 +553,14 @@ proc unscheduled_nominal {} {
 set nominal [unscheduled_nominal]
 set sram_pins [sram_clock_pins $nominal]
 set split [slow_leaves]
-puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins and %d leaves to mend" \
-    [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split]]
+set branch_sinks [slow_branch_sinks]
+puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins, %d leaves and %d branch registers to mend" \
+    [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split] [llength $branch_sinks]]
 
 move_detoured_repeaters
 buffer_sram_clocks $sram_pins
 move_read_registers
 close_diode_gaps
 split_leaves $split
+move_to_leaves $branch_sinks
 global_connect
