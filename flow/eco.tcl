@@ -193,9 +193,9 @@ proc antenna_rounds {out_dir tag rounds} {
 # touch (run r14). Both name the net or pin in the log, so those nets lose
 # their wires and the route is tried once more in a fresh session. If that
 # fails too, a third session routes every signal net again from its guides.
-# The three repair routes resume so. The route of the clock and read
-# register moves and the small routes of the antenna rounds retry in their
-# own session.
+# The three repair routes resume so. The smaller routes, of the clock and
+# read register moves, their schedule correction and the antenna rounds,
+# retry in their own session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
     set nets {}

@@ -1,8 +1,5 @@
-# ECO moves on the routed database: SRAM read registers back to their data
-# pins, clock repeaters off their detours, split clock leaves and SRAM clock
-# pins on buffers of their own. Sourced by eco.tcl with the first extraction
-# loaded; every move is judged on those parasitics, made in the database, and
-# legalized and routed by the caller.
+# SRAM read and clock path moves on the routed database, judged on the
+# extraction that eco.tcl has loaded
 
 # Geometry
 proc pin_xy {iterm} {
@@ -181,11 +178,11 @@ proc clock_leaves {} {
 
 # SRAM read registers
 # Read data leaves a macro after the falling edge, so each read register and
-# its load-enable mux must sit at the data pin. The placer of run r21 left
-# those of ring0, ring2 and the dump pair up to 780 um away, behind chains of
-# up to twelve repeaters (1.044 ns of read setup slack, and the data pins over
-# their capacitance limit). Such a register and its mux move beside the pin,
-# the repeaters go, and the register joins a new leaf near its new place.
+# its load-enable mux must sit at the data pin. The placer does not hold them
+# there, and can leave them hundreds of um away behind chains of repeaters
+# (run r21: up to 780 um and twelve repeaters, 1.044 ns of read setup slack).
+# Such a register and its mux move beside the pin, the repeaters go, and the
+# register joins a new leaf near its new place.
 set eco_read_reach 50.0
 set eco_read_offset 4.0
 set eco_leaf_sinks 16
@@ -213,8 +210,8 @@ proc read_chain {iterm} {
     }
 }
 
-# The diode repair names a new diode ANTENNA_ and the count of those in the
-# block, and it crashed on a name that was still taken after diodes had been
+# The diode repair names a new diode after the count of ANTENNA_ cells in the
+# block, and crashes on a name that is still taken once diodes have been
 # removed. The highest numbers therefore move into the gaps.
 proc remove_diode {inst} {
     global removed_diodes
@@ -315,10 +312,11 @@ proc move_read_registers {} {
 }
 
 # Clock repeaters off their detours
-# A macro gap repeater that the tree put on the far side of a macro after the
-# placement moved its loads (run r21: 330 um east and 920 um back west, the
-# latest 243 registers at 4.78 ns) moves to the corner of the direct route
-# that lies off the macros.
+# The tree puts a repeater in a macro gap wherever a tree wire would cross a
+# macro, and the gap that it takes can lie far off the way to its loads (run
+# r21: 330 um east and 920 um back west, the latest 243 registers at
+# 4.78 ns). Such a repeater moves to the corner of the direct route that lies
+# off the macros.
 set eco_detour_ratio 1.5
 set eco_detour_slack 100.0
 
@@ -355,8 +353,8 @@ proc move_detoured_repeaters {} {
 # its schedule, gets a buffer of its own beside it. A pin that arrives more
 # than eco_schedule_early (ns) before the nominal takes it behind its leaf,
 # one stage later; any other takes a copy of its leaf on the leaf's own
-# input. How far either moves a pin depends on where its parent net runs
-# (run r24 trial: +0.24 to +0.49 ns behind, -0.10 to +0.15 ns as a copy),
+# input. How far either moves a pin depends on where its nets run (on run
+# r21's routes, +0.24 to +0.49 ns behind and -0.10 to +0.15 ns as a copy),
 # so once routed and extracted, a pin still outside the guard is moved to
 # the other kind.
 set eco_clock_slew_limit 0.20
@@ -419,8 +417,9 @@ proc buffer_sram_clocks {pins} {
 # Clock leaves over the slew limit
 # A leaf whose sinks see a slow edge at ss is split in two along its longer
 # side, each half with its own copy of the leaf buffer at its centre. The
-# tree builder's clusters of 20 sinks within 150 um were pulled to 300 to
-# 630 um by the wrappers' registers along the macro channels.
+# wrappers' registers along the macro channels stretch the tree builder's
+# clusters of 20 sinks within 150 um to 300 to 820 um. 0.20 ns at ss is about
+# 130 ps at tt, against the 150 ps limit.
 proc slow_leaves {} {
     global eco_clock_slew_limit
     set found {}
