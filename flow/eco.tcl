@@ -311,8 +311,10 @@ if {$resume_at eq ""} {
     # SRAM clock pins still off their schedule
     set changes [sram_clock_corrections]
     if {[llength $changes]} {
+        set before [cell_snapshot]
         global_route -start_incremental
         apply_sram_clock_corrections $changes
+        place_changed $before
         global_route -end_incremental -critical_nets_percentage $global_route_critical_percent -resistance_aware
         route_changed schedule $out_dir/drc_schedule.rpt
         extract_routes $out_dir/${design}_clock.spef

@@ -356,10 +356,15 @@ proc move_detoured_repeaters {} {
 # input. How far either moves a pin depends on where its nets run (on run
 # r21's routes, +0.24 to +0.49 ns behind and -0.10 to +0.15 ns as a copy),
 # so once routed and extracted, a pin still outside the guard is moved to
-# the other kind.
+# the other kind. A copy goes beside the pin only where the driver of its
+# input is within eco_sram_copy_reach (um); farther off it goes beside that
+# driver, so that the long wire to the pin is the copy's own and does not
+# slow the other leaves on that net (ring0 and ring2, 740 um off, came 0.2 ns
+# late with the copy at the pin).
 set eco_clock_slew_limit 0.20
 set eco_schedule_guard 0.18
 set eco_schedule_early 0.15
+set eco_sram_copy_reach 300.0
 
 # Tied clock pins of unused macro ports have no arrival and give ""
 proc clock_pin_offset {iterm nominal} {
@@ -387,7 +392,7 @@ proc sram_clock_pins {nominal} {
 }
 
 proc buffer_sram_clocks {pins} {
-    global eco_clock_count clock_tree_buffers eco_read_offset eco_schedule_early
+    global eco_clock_count clock_tree_buffers eco_read_offset eco_schedule_early eco_sram_copy_reach
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster [lindex $clock_tree_buffers end]]
     foreach entry $pins {
@@ -404,12 +409,16 @@ proc buffer_sram_clocks {pins} {
             place_at $buffer $x $y
             set how "behind"
         } else {
+            set parent [net_driver [[$leaf findITerm A] getNet]]
+            if {$parent ne "NULL" && [distance [pin_xy $parent] [pin_xy $iterm]] > $eco_sram_copy_reach} {
+                lassign [inst_xy [$parent getInst]] x y
+            }
             set net [clone_buffer $leaf $x $y sram]
             set how "beside"
         }
         move_loads [list $iterm] $net
-        puts [format "ECO: %s/%s at %+.3f ns from nominal, slew %.3f ns, buffer %s %s" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] $slew $how [$leaf getName]]
+        puts [format "ECO: %s/%s at %+.3f ns from nominal, slew %.3f ns, buffer %s %s at %.1f %.1f" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] $slew $how [$leaf getName] $x $y]
     }
     puts "ECO: [llength $pins] SRAM clock pins on buffers of their own"
 }
@@ -489,11 +498,12 @@ proc move_to_leaves {iterms} {
 }
 
 # After the route: an SRAM clock pin on a buffer of its own that is still
-# more than the guard off the nominal moves its buffer to the other kind, by
-# its input alone. A late pin behind a leaf goes onto the leaf's input; an
-# early copy goes onto a neighbouring leaf's output.
+# more than the guard off the nominal moves its buffer. A late pin behind a
+# leaf goes onto the leaf's input, and an early copy onto a neighbouring
+# leaf's output. A late copy beside its pin moves beside the driver of its
+# input. Each change is {pin offset buffer net location}.
 proc sram_clock_corrections {} {
-    global eco_schedule_guard
+    global eco_schedule_guard eco_sram_copy_reach
     set nominal [unscheduled_nominal]
     set changes {}
     foreach macro [[ord::get_db_block] getInsts] {
@@ -508,8 +518,12 @@ proc sram_clock_corrections {} {
             set input [[$buffer findITerm A] getNet]
             set upstream [[net_driver $input] getInst]
             set target ""
+            set location ""
             if {$offset > 0 && [drives_flop $input]} {
                 set target [[$upstream findITerm A] getNet]
+            } elseif {$offset > 0 && [distance [inst_xy $buffer] [inst_xy $upstream]] > $eco_sram_copy_reach} {
+                set target $input
+                set location [inst_xy $upstream]
             } elseif {$offset < 0 && ![drives_flop $input]} {
                 foreach load [net_loads $input] {
                     set inst [$load getInst]
@@ -519,7 +533,7 @@ proc sram_clock_corrections {} {
                     }
                 }
             }
-            if {$target ne ""} { lappend changes [list $iterm $offset $buffer $target] }
+            if {$target ne ""} { lappend changes [list $iterm $offset $buffer $target $location] }
         }
     }
     return $changes
@@ -527,17 +541,20 @@ proc sram_clock_corrections {} {
 
 proc apply_sram_clock_corrections {changes} {
     foreach change $changes {
-        lassign $change iterm offset buffer net
+        lassign $change iterm offset buffer net location
         set input [$buffer findITerm A]
         set old [$input getNet]
-        $input disconnect
-        $input connect $net
+        if {$old ne $net} {
+            $input disconnect
+            $input connect $net
+        }
+        if {$location ne ""} { place_at $buffer {*}$location }
         foreach changed [list $old $net] {
             set wire [$changed getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts [format "ECO: %s/%s at %+.3f ns from nominal, its buffer now on %s" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] [$net getName]]
+        puts [format "ECO: %s/%s at %+.3f ns from nominal, its buffer now on %s at %s" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$offset * 1e9}] [$net getName] [inst_xy $buffer]]
     }
 }
 
