@@ -2,13 +2,51 @@ source flow/settings.tcl
 set out_dir $build_dir/eco
 set final_dir $build_dir/final
 
-# A detailed route that stops with an error leaves the router unusable in its
-# session: in run r14 the retry began with the failed attempt's 13,247
-# violations, and the full route after it stalled at 17,000. So the stage
-# writes the database at such a failure and a fresh session of this script
-# takes it up from that route (ECO_RESUME names it).
-set resume_at [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-set stage_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$out_dir/eco.log"}]
+# The stage runs as a chain of sessions. A session that must not go on
+# writes its database and the step to take up into eco/resume and ends, and
+# make starts this script again, which reads that file. A detailed route that
+# stops with an error leaves the router unusable in its session (run r14:
+# the retry began with the failed attempt's 13,247 violations, and the full
+# route after it stalled at 17,000). The incremental global route after a
+# diode repair in the same session can stop with GRT-0183, heap underflow
+# in 3D maze routing (run r24, OpenROAD issue 10273 of this version), so
+# diode repairs and incremental global routes never share a session.
+set resume_file $out_dir/resume
+set resume_at ""
+set named_tried ""
+if {[file exists $resume_file]} {
+    set channel [open $resume_file]
+    lassign [string trim [read $channel]] resume_at named_tried
+    close $channel
+    file delete $resume_file
+}
+set stage_log $out_dir/eco.log
+
+proc next_session {tag {tried ""}} {
+    global out_dir resume_file
+    write_db $out_dir/resume_$tag.odb
+    set channel [open $resume_file w]
+    puts $channel "$tag $tried"
+    close $channel
+    puts "ECO: the session ends here, and the next takes up at $tag"
+    exit 0
+}
+
+# The cell snapshot of a repair round, kept over a session break
+proc save_snapshot {snapshot tag} {
+    global out_dir
+    set channel [open $out_dir/snapshot_$tag.tcl w]
+    puts $channel $snapshot
+    close $channel
+}
+
+proc load_snapshot {tag} {
+    global out_dir
+    set channel [open $out_dir/snapshot_$tag.tcl]
+    set snapshot [string trim [read $channel]]
+    close $channel
+    return $snapshot
+}
 
 if {$resume_at eq ""} {
     read_db $build_dir/route/$design.odb
@@ -193,9 +231,9 @@ proc antenna_rounds {out_dir tag rounds} {
 # touch (run r14). Both name the net or pin in the log, so those nets lose
 # their wires and the route is tried once more in a fresh session. If that
 # fails too, a third session routes every signal net again from its guides.
-# The three repair routes resume so. The smaller routes, of the clock and
-# read register moves, their schedule correction and the antenna rounds,
-# retry in their own session.
+# The three repair routes resume so in a new session. The smaller routes, of
+# the clock and read register moves, their schedule correction and the
+# antenna rounds, retry in their own session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
     set nets {}
@@ -230,7 +268,7 @@ proc signal_nets {} {
 }
 
 proc route_changed {tag report} {
-    global out_dir resume_at stage_log
+    global out_dir resume_at stage_log named_tried
     set every 0
     if {$resume_at eq $tag} {
         set resume_at ""
@@ -257,17 +295,11 @@ proc route_changed {tag report} {
     puts "incremental detailed route $tag failed ($message), [llength $named] nets named in its errors"
 
     if {$tag in {first second third}} {
-        set retried [expr {[info exists ::env(ECO_NAMED_TRIED)] && $::env(ECO_NAMED_TRIED) eq $tag}]
+        set retried [expr {$named_tried eq $tag}]
         set channel [open $out_dir/resume_$tag.nets w]
         puts $channel [expr {[llength $named] && !$retried ? [lmap net $named { $net getName }] : "*"}]
         close $channel
-        write_db $out_dir/resume_$tag.odb
-        set ::env(ECO_RESUME) $tag
-        set ::env(ECO_LOG) $out_dir/eco_resume_${tag}_[expr {$retried ? "every" : "named"}].log
-        set ::env(ECO_NAMED_TRIED) $tag
-        exec openroad -threads [thread_count] -no_init -no_splash -exit flow/eco.tcl >& $::env(ECO_LOG)
-        puts "ECO: the session resumed at route $tag finished the stage"
-        exit 0
+        next_session $tag $tag
     }
 
     destroy_wires $named
@@ -323,7 +355,7 @@ if {$resume_at eq ""} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_clock.rpt
-    set before [cell_snapshot]
+    save_snapshot [cell_snapshot] first
 
     # Diodes on the nets that the detailed routes leave over the antenna ratio
     set violations [check_antennas -report_file $out_dir/antenna_before.rpt]
@@ -331,6 +363,12 @@ if {$resume_at eq ""} {
     if {$violations > 0} {
         repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
     }
+    next_session repair_first
+}
+
+if {$resume_at eq "repair_first"} {
+    set resume_at ""
+    set before [load_snapshot first]
 
     # Repair on the extracted wires
     # The incremental routes assign layers as the global route stage does. In
@@ -347,6 +385,11 @@ if {$resume_at in {"" first}} {
 
     # Antennas left on the rerouted nets
     antenna_rounds $out_dir first $antenna_repair_rounds
+    next_session repair_second
+}
+
+if {$resume_at eq "repair_second"} {
+    set resume_at ""
 
     # Second repair on the final routes
     # The full route from the guides and the diodes of the antenna rounds change
@@ -370,6 +413,11 @@ if {$resume_at in {"" second}} {
     # round left 4 nets, two of them with none), so this pass takes up to three
     # rounds and stops at the first clean check.
     antenna_rounds $out_dir second 3
+    next_session repair_third
+}
+
+if {$resume_at eq "repair_third"} {
+    set resume_at ""
 
     # Third repair on the final routes
     # In run r22 the second repair reached +0.052 ns on its own estimates, and
@@ -384,8 +432,11 @@ if {$resume_at in {"" second}} {
     repair_routed $before $out_dir/${design}_third.spef
     global_route -end_incremental -congestion_report_file $out_dir/congestion_third.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
 }
-route_changed third $out_dir/drc_third.rpt
-antenna_rounds $out_dir third 3
+if {$resume_at in {"" third}} {
+    route_changed third $out_dir/drc_third.rpt
+    antenna_rounds $out_dir third 3
+    if {[check_antennas -report_file $out_dir/antenna_repeaters_before.rpt] > 0} { next_session repeaters }
+}
 
 # Repeaters on what the diode rounds leave
 # A sink that already has every diode that fits (GRT-0243, runs r11 to r13:
@@ -477,7 +528,8 @@ proc antenna_repeaters {out_dir} {
     route_changed repeaters $out_dir/drc_repeaters.rpt
 }
 
-if {[check_antennas -report_file $out_dir/antenna_repeaters_before.rpt] > 0} {
+if {$resume_at eq "repeaters"} {
+    set resume_at ""
     antenna_repeaters $out_dir
     antenna_rounds $out_dir repeaters 2
 }

@@ -133,7 +133,8 @@ $(FLOW_BUILD)/eco/inputs.sha: flow/eco.tcl flow/eco_clock_reads.tcl flow/extract
 
 $(FLOW_BUILD)/final/vdfll.odb: $(FLOW_BUILD)/eco/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/final
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,( rm -f $(FLOW_BUILD)/eco/resume; $(OPENROAD) flow/eco.tcl || exit 1; \
+	    while [ -f $(FLOW_BUILD)/eco/resume ]; do $(OPENROAD) flow/eco.tcl || exit 1; done ))
 
 # The LEFs are named in full, since KLayout looks for them beside the DEF.
 $(FLOW_BUILD)/final/vdfll.gds: $(FLOW_BUILD)/final/vdfll.odb
