@@ -252,6 +252,15 @@ proc nets_in_route_errors {log_file offset} {
     return [dict values $nets]
 }
 
+# The moves ahead of the repair must leave a clean route, since every later
+# round builds on it
+proc route_clean {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$count} { error "detailed route left $count violations ($report)" }
+}
+
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -338,6 +347,7 @@ if {$resume_at eq ""} {
     place_changed $before
     global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
     route_changed clock $out_dir/drc_clock.rpt
+    route_clean $out_dir/drc_clock.rpt
     extract_routes $out_dir/${design}_clock.spef
 
     # SRAM clock pins still off their schedule
@@ -349,6 +359,7 @@ if {$resume_at eq ""} {
         place_changed $before
         global_route -end_incremental -critical_nets_percentage $global_route_critical_percent -resistance_aware
         route_changed schedule $out_dir/drc_schedule.rpt
+        route_clean $out_dir/drc_schedule.rpt
         extract_routes $out_dir/${design}_clock.spef
     }
     write_db $out_dir/clock.odb

@@ -178,14 +178,71 @@ proc clock_leaves {} {
 
 # SRAM read registers
 # Read data leaves a macro after the falling edge, so each read register and
-# its load-enable mux must sit at the data pin. The placer does not hold them
-# there, and can leave them hundreds of um away behind chains of repeaters
-# (run r21: up to 780 um and twelve repeaters, 1.044 ns of read setup slack).
-# Such a register and its mux move beside the pin, the repeaters go, and the
-# register joins a new leaf near its new place.
+# its load-enable mux should sit at the data pin. The placer does not hold
+# them there, and can leave them hundreds of um away behind chains of
+# repeaters (run r21: up to 780 um and twelve repeaters, 1.044 ns of read
+# setup slack, and ten data pins over their capacitance limit). A register
+# whose read path keeps less than eco_read_slack (ns) at ss moves beside its
+# pin with its mux, the repeaters go, and it joins a new leaf near its new
+# place. Only those move: every moved register takes its output, its scan
+# chain neighbours and its mux select along as long wires, and moving all
+# 254 registers that lay over 50 um away left 4,685 shorts in the channel
+# mouths and the gaps beside the ring macros (run r24 attempts). A data pin
+# over its capacitance limit whose register stays gets a buffer beside it.
 set eco_read_reach 50.0
+set eco_read_slack 2.3
 set eco_read_offset 4.0
 set eco_leaf_sinks 16
+set eco_read_buffer sky130_fd_sc_hd__buf_4
+
+# {pin slack} of every SRAM read data pin that has a timed path
+proc read_slacks {} {
+    set slacks {}
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set ends [find_timing_paths -through [sta_pin $iterm] -path_delay max -group_path_count 1]
+            if {[llength $ends]} { dict set slacks $iterm [expr {[[lindex $ends 0] slack] * 1e9}] }
+        }
+    }
+    return $slacks
+}
+
+# SRAM data pins over their capacitance limit, from the checker's report
+proc read_pins_over_capacitance {report} {
+    report_check_types -max_capacitance -violators > $report
+    set pins {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)/(dout[01]\[[0-9]+\])\s} $line -> inst pin]} {
+            set macro [[ord::get_db_block] findInst $inst]
+            if {$macro eq "NULL"} { error "ECO: no instance $inst in $report" }
+            lappend pins [$macro findITerm $pin]
+        }
+    }
+    close $channel
+    return $pins
+}
+
+proc buffer_read_pins {pins} {
+    global eco_read_buffer eco_read_offset
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $eco_read_buffer]
+    set count 0
+    foreach iterm $pins {
+        set data [$iterm getNet]
+        set loads [lmap load [$data getITerms] { if {$load eq $iterm} continue; set load }]
+        set buffer [odb::dbInst_create $block $master eco_read_buffer_$count]
+        set net [odb::dbNet_create $block eco_read_buffer_${count}_net]
+        move_loads $loads $net
+        [$buffer findITerm A] connect $data
+        [$buffer findITerm X] connect $net
+        place_at $buffer {*}[beside_pin $iterm $eco_read_offset]
+        incr count
+    }
+    puts "ECO: $count SRAM data pins over their capacitance limit buffered"
+}
 
 proc read_chain {iterm} {
     set buffers {}
@@ -236,8 +293,8 @@ proc close_diode_gaps {} {
 }
 
 set removed_diodes {}
-proc move_read_registers {} {
-    global eco_read_reach eco_read_offset eco_leaf_sinks
+proc move_read_registers {slacks} {
+    global eco_read_reach eco_read_offset eco_leaf_sinks eco_read_slack
     set block [ord::get_db_block]
     set moved {}
     set removed 0
@@ -246,6 +303,7 @@ proc move_read_registers {} {
         foreach iterm [$macro getITerms] {
             if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
             if {![llength [net_loads [$iterm getNet]]]} continue
+            if {![dict exists $slacks $iterm] || [dict get $slacks $iterm] >= $eco_read_slack} continue
             set chain [read_chain $iterm]
             if {$chain eq ""} {
                 puts "ECO: [$macro getName]/[[$iterm getMTerm] getName] has no single read register, left alone"
@@ -306,9 +364,10 @@ proc move_read_registers {} {
             move_loads $group [clone_buffer [lindex $nearest 1] {*}$place]
             incr new_leaves
         }
-        puts "ECO: $macro: [llength $registers] read registers moved to their pins"
+        puts "ECO: $macro: [llength $registers] read registers moved to their pins: [lmap register $registers { $register getName }]"
     }
     puts "ECO: [dict size $moved] macros, $removed read data repeaters removed, $new_leaves new clock leaves"
+    return [concat {*}[dict values $moved]]
 }
 
 # Clock repeaters off their detours
@@ -570,12 +629,19 @@ set nominal [unscheduled_nominal]
 set sram_pins [sram_clock_pins $nominal]
 set split [slow_leaves]
 set branch_sinks [slow_branch_sinks]
+set read_slacks [read_slacks]
+set capacitance_pins [read_pins_over_capacitance $out_dir/capacitance_clock_before.rpt]
 puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins, %d leaves and %d branch registers to mend" \
     [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split] [llength $branch_sinks]]
 
 move_detoured_repeaters
 buffer_sram_clocks $sram_pins
-move_read_registers
+set moved_registers [move_read_registers $read_slacks]
+buffer_read_pins [lmap iterm $capacitance_pins {
+    set register [lindex [read_chain $iterm] 3]
+    if {$register ne "" && $register in $moved_registers} continue
+    set iterm
+}]
 close_diode_gaps
 split_leaves $split
 move_to_leaves $branch_sinks
