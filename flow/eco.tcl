@@ -231,9 +231,9 @@ proc antenna_rounds {out_dir tag rounds} {
 # touch (run r14). Both name the net or pin in the log, so those nets lose
 # their wires and the route is tried once more in a fresh session. If that
 # fails too, a third session routes every signal net again from its guides.
-# The three repair routes resume so in a new session. The smaller routes, of
-# the clock and read register moves, their schedule correction and the
-# antenna rounds, retry in their own session.
+# The repair routes and those of the clock and read register moves resume so
+# in a new session. The small routes of the antenna rounds retry in their own
+# session.
 proc nets_in_route_errors {log_file offset} {
     set block [ord::get_db_block]
     set nets {}
@@ -303,7 +303,7 @@ proc route_changed {tag report} {
     set named [nets_in_route_errors $stage_log $offset]
     puts "incremental detailed route $tag failed ($message), [llength $named] nets named in its errors"
 
-    if {$tag in {first second third}} {
+    if {$tag in {first second third clock schedule}} {
         set retried [expr {$named_tried eq $tag}]
         set channel [open $out_dir/resume_$tag.nets w]
         puts $channel [expr {[llength $named] && !$retried ? [lmap net $named { $net getName }] : "*"}]
@@ -330,6 +330,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/eco_clock_reads.tcl
 
 if {$resume_at eq ""} {
     # Parasitics of the routed wires
@@ -343,9 +344,13 @@ if {$resume_at eq ""} {
     # SRAM read registers and clock leaves, routed and extracted again
     set before [cell_snapshot]
     global_route -start_incremental
-    source flow/eco_clock_reads.tcl
+    clock_read_moves $out_dir
     place_changed $before
     global_route -end_incremental -congestion_report_file $out_dir/congestion_clock.rpt -critical_nets_percentage $global_route_critical_percent -resistance_aware
+}
+
+set schedule_changed 0
+if {$resume_at in {"" clock}} {
     route_changed clock $out_dir/drc_clock.rpt
     route_clean $out_dir/drc_clock.rpt
     extract_routes $out_dir/${design}_clock.spef
@@ -358,6 +363,12 @@ if {$resume_at eq ""} {
         apply_sram_clock_corrections $changes
         place_changed $before
         global_route -end_incremental -critical_nets_percentage $global_route_critical_percent -resistance_aware
+        set schedule_changed 1
+    }
+}
+
+if {$resume_at in {"" schedule}} {
+    if {$schedule_changed || $resume_at eq "schedule"} {
         route_changed schedule $out_dir/drc_schedule.rpt
         route_clean $out_dir/drc_schedule.rpt
         extract_routes $out_dir/${design}_clock.spef

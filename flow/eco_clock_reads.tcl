@@ -624,25 +624,27 @@ proc unscheduled_nominal {} {
     return [expr {$total / [dict size $latencies]}]
 }
 
-# Measurements first, since every edit below changes the timing graph
-set nominal [unscheduled_nominal]
-set sram_pins [sram_clock_pins $nominal]
-set split [slow_leaves]
-set branch_sinks [slow_branch_sinks]
-set read_slacks [read_slacks]
-set capacitance_pins [read_pins_over_capacitance $out_dir/capacitance_clock_before.rpt]
-puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins, %d leaves and %d branch registers to mend" \
-    [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split] [llength $branch_sinks]]
+# The moves, measured first, since every edit changes the timing graph
+proc clock_read_moves {report_dir} {
+    set nominal [unscheduled_nominal]
+    set sram_pins [sram_clock_pins $nominal]
+    set split [slow_leaves]
+    set branch_sinks [slow_branch_sinks]
+    set read_slacks [read_slacks]
+    set capacitance_pins [read_pins_over_capacitance $report_dir/capacitance_clock_before.rpt]
+    puts [format "ECO: nominal clk_core arrival %.3f ns, %d SRAM clock pins, %d leaves and %d branch registers to mend" \
+        [expr {$nominal * 1e9}] [llength $sram_pins] [llength $split] [llength $branch_sinks]]
 
-move_detoured_repeaters
-buffer_sram_clocks $sram_pins
-set moved_registers [move_read_registers $read_slacks]
-buffer_read_pins [lmap iterm $capacitance_pins {
-    set register [lindex [read_chain $iterm] 3]
-    if {$register ne "" && $register in $moved_registers} continue
-    set iterm
-}]
-close_diode_gaps
-split_leaves $split
-move_to_leaves $branch_sinks
-global_connect
+    move_detoured_repeaters
+    buffer_sram_clocks $sram_pins
+    set moved_registers [move_read_registers $read_slacks]
+    buffer_read_pins [lmap iterm $capacitance_pins {
+        set register [lindex [read_chain $iterm] 3]
+        if {$register ne "" && $register in $moved_registers} continue
+        set iterm
+    }]
+    close_diode_gaps
+    split_leaves $split
+    move_to_leaves $branch_sinks
+    global_connect
+}
