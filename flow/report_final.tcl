@@ -31,15 +31,14 @@ if {$corner ne "tt"} { source flow/clock_figures.tcl }
 # Each miss that signoff/pending lists must not grow. Clock pin slew is read
 # at tt over the register clock pins, against the 150 ps limit, and the
 # slowest SRAM clock pin is reported beside it.
-set listed {}
+set figures {}
 if {$corner eq "ss"} {
-    set capacitance_pins [sta::max_capacitance_violation_count]
-    lappend listed \
-        "clk_core insertion delay" [expr {$latest * 1e9}] <= $listed_insertion_ns ns \
-        "clk_core skew" [expr {($slowest - $earliest) * 1e9}] <= $listed_skew_ns ns \
-        "arrival off schedule" $worst_error <= $listed_schedule_error_ns ns \
-        "SRAM read setup slack" $worst_read >= $listed_sram_read_setup_ns ns \
-        "pins over capacitance" $capacitance_pins <= $listed_capacitance_pins pins
+    set figures [list \
+        insertion_ns "clk_core insertion delay" [expr {$latest * 1e9}] <= ns \
+        skew_ns "clk_core skew" [expr {($slowest - $earliest) * 1e9}] <= ns \
+        schedule_error_ns "arrival off schedule" $worst_error <= ns \
+        sram_read_setup_ns "SRAM read setup slack" $worst_read >= ns \
+        capacitance_pins "pins over capacitance" [sta::max_capacitance_violation_count] <= pins]
 } elseif {$corner eq "tt"} {
     set clock_pins {}
     set slowest_edge 0.0
@@ -64,12 +63,17 @@ if {$corner eq "ss"} {
         }
     }
     if {![llength $clock_pins]} { error "no register clock pin" }
-    lappend listed \
-        "clock pin slew" $slowest_edge <= $listed_clock_pin_slew_ps ps \
-        "clock pins over 150 ps" $over <= $listed_clock_pins_over pins
+    set figures [list \
+        clock_pin_slew_ps "clock pin slew" $slowest_edge <= ps \
+        clock_pins_over "clock pins over 150 ps" $over <= pins]
 }
-if {[llength $listed]} {
+set listed {}
+foreach {key name value relation unit} $figures {
+    if {[dict exists $listed_figures $key]} { lappend listed $name $value $relation [dict get $listed_figures $key] $unit }
+}
+if {[llength $figures]} {
     set lines [list "listed figures at $corner, $wires"]
+    if {![llength $listed]} { lappend lines "none of this corner's figures is listed" }
     if {$corner eq "tt"} {
         lappend lines "slowest clock edge at $slowest_edge_pin, [llength $clock_pins] register clock pins" \
             [format "slowest SRAM clock edge at %s, %.2f ps" $slowest_macro_pin $slowest_macro_edge]
