@@ -9,8 +9,9 @@ set final_dir $build_dir/final
 # the retry began with the failed attempt's 13,247 violations, and the full
 # route after it stalled at 17,000). The incremental global route after a
 # diode repair in the same session can stop with GRT-0183, heap underflow
-# in 3D maze routing (run r24, OpenROAD issue 10273 of this version), so
-# diode repairs and incremental global routes never share a session.
+# in 3D maze routing (run r24's attempts, a fault of this OpenROAD
+# version), so diode repairs and incremental global routes never share a
+# session.
 set resume_file $out_dir/resume
 set resume_at ""
 set named_tried ""
