@@ -144,7 +144,7 @@ First review
      - Spine along the north band with drops down the channels, gates only at
        the last level, floorplan pulled in past a 3.1 ns estimate.
      - insertion-delay estimate at placement; make report-final on the
-       final database of run r09, still over the limit at 4.729 ns (D8, D10)
+       final database of run r24, still over the limit at 4.632 ns (D8, D10)
    * - B2
      - 0.175 mm2 of lanes in a 0.235 mm2 channel was 67 to 75% full.
      - serious
@@ -157,8 +157,8 @@ First review
      - minor
      - SRAM group at 0 ns, and 2.0 ns of setup slack on every SRAM read path at
        ss.
-     - SRAM read-path report of make report-final, 1.771 ns at ss in run
-       r09, short of the 2.0 ns
+     - SRAM read-path report of make report-final, 2.292 ns at ss in run
+       r24 (estimate, typical-only SRAM view)
    * - B4
      - SRAM power counted twice for IR (Liberty clock power plus 5 mW).
      - minor
@@ -321,7 +321,7 @@ runs, and changed the specification or the RTL.
        the farthest groups need about 3 mm of trunk and the rest of the tree
        is delayed to meet them.
      - run r05 (trials), make report-final on run r06, tree study of run r07,
-       trunk tree of runs r08 and r09 (4.729 ns, skew 1.503 ns)
+       trunk tree of runs r08 to r24 (run r24: 4.632 ns, skew 0.901 ns)
    * - D9
      - The plan leaves the gaps beside the macros to the placer, and every
        wire between the north band and the channels between the tiers must

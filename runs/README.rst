@@ -311,3 +311,63 @@ the placed netlist, or of the stage named, diodes and clock buffers included.
      - 0
      - clean
      - 0.98
+   * - ``r24-clock-read-eco`` (r24a)
+     - 99759fd (r21's build up to the detailed route)
+     - ECO stage, stopped by a crash in the first diode repair
+     - not counted
+     - -4.840 (after the clock step)
+     - not measured
+     - +0.026 (after the clock step, ff)
+     - 0
+     - not run
+     - not measured
+   * - ``r24-clock-read-eco`` (r24b)
+     - 89f73ed (same build)
+     - ECO stage, stopped by hand after the clock step
+     - not counted
+     - -4.844 (after the clock step)
+     - not measured
+     - +0.026 (after the clock step, ff)
+     - 0
+     - not run
+     - not measured
+   * - ``r24-clock-read-eco`` (r24c)
+     - bcffcd8 (same build)
+     - ECO stage, stopped by GRT-0183 in the first repair's global route
+     - not counted
+     - -5.819 (after the clock step)
+     - not measured
+     - +0.061 (after the clock step, ff)
+     - 0
+     - not run
+     - not measured
+   * - ``r24-clock-read-eco`` (r24d)
+     - 6ca577b (same build)
+     - ECO stage, clock step route left 4,685 violations, next route crashed
+     - not counted
+     - -4.323 (after the clock step)
+     - not measured
+     - +0.025 (after the clock step, ff)
+     - 0
+     - 4,685 (clock step route)
+     - not measured
+   * - ``r24-clock-read-eco`` (r24e)
+     - ac8db70 (same build)
+     - ECO stage, stopped by the check on the clock step's route
+     - not counted
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1,926 (clock step route)
+     - not measured
+   * - ``r24-clock-read-eco``
+     - 90555a2 (r21's build up to the detailed route)
+     - ECO stage, GDS, hand-off views, sign-off with ``--record``
+     - 56,764
+     - -0.185
+     - -0.575
+     - +0.057
+     - 0
+     - clean
+     - 0.98

@@ -9,47 +9,52 @@ under the refined words for long coherent sums. The block is flat, in
 sky130hd, with ten OpenRAM SRAM macros, and its target is sign-off at 75 MHz
 at ss, 1.60 V, 100 C.
 
-![Routed design](runs/r23-route.png)
+![Routed design](runs/r24-route.png)
 
 The design is **not signed off**. Release 1.0 (see doc/release_notes.rst) is
-run r09. The latest full run is r23 (pictured), on the RTL with the four
+run r09. The latest full run is r24 (pictured), on the RTL with the four
 defect fixes listed under RTL freeze: placement, tree and routes from run
-r21's clean checkout, then the ECO stage with a parasitics source for its
-repairs and a third repair round, GDS and the hand-off views. Routing,
-antennas, DRC, LVS, parasitics, placement, IR drop, crossings, equivalence
-and the gate-level bench pass. Setup at ss misses by 0.208 ns on 4 endpoints, the clock tree
-misses its insertion, skew and clock-pin slew limits, and slew and mutant
-items remain open. Each item is listed below, in `signoff/pending` and in
-runs/.
+r21's clean checkout, then the ECO stage, GDS and the hand-off views. The
+ECO stage first moves SRAM read registers that miss their margin to their
+pins, buffers SRAM data pins over capacitance, takes clock repeaters off
+their detours and mends slow clock leaves and SRAM clock pins, and then
+repairs in three rounds. Routing, antennas, DRC, LVS, parasitics,
+placement, IR drop, clocks, crossings, equivalence and the gate-level bench
+pass. Setup at ss misses by 0.185 ns on 6 endpoints, the clock tree misses
+its insertion and skew limits, and slew, capacitance and mutant items
+remain open. Each item is listed below, in `signoff/pending` and in runs/.
 
 ## Targets and results
 
-Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record`
-on 8 threads from a clean checkout of 4e46b17 whose build folder held run
+Every figure below comes from run r24, `make signoff SIGNOFF_ARGS=--record`
+on 8 threads from a clean checkout of 90555a2 whose build folder held run
 r21's stages up to the detailed route (`runs/signoff.csv`,
-`runs/r23-third-repair.rst`, `runs/r22-eco-estimates.rst` and
-`runs/r21-rtl-fixes-run.rst`), unless the last column names another run.
-Its sign-off verdict was SIGNOFF OPEN with 24 checks passed and four open:
-mutants, slack, clocks and electrical, each on its row in `signoff/pending`.
+`runs/r24-clock-read-eco.rst` and `runs/r21-rtl-fixes-run.rst`), unless the
+last column names another run. The run's own sign-off gave SIGNOFF FAIL
+only because `signoff/pending` still held a row for the clocks, which now
+pass. With the met rows removed (2a4b045), `signoff run --record` on the
+same build gave SIGNOFF OPEN with 25 checks passed and three open: mutants,
+slack and electrical, each on its row in `signoff/pending`.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, every mode and corner | met | func at ss: -0.208 ns, 4 of 26,910 endpoints (a covariance read register into a MAC lane over a long wire); shift and the other corners met | sign-off |
-| hold, every mode and corner | met | met, worst +0.075 ns at ff | sign-off |
-| slew, capacitance, fanout | Liberty's and the SDC's | missed: 544 pins over the slew limit at ss, the worst on nets routed far round their pins (7.67 ns); 13 over capacitance | sign-off |
-| clock slew at register clock pins (typical) | at most 150 ps | 241.54 ps; 121 of 13,192 pins over | sign-off |
+| setup, every mode and corner | met | func at ss: -0.185 ns, 6 of 26,910 endpoints, 0.575 ns in all (a covariance read register into a MAC lane over a long wire); shift and the other corners met | sign-off |
+| hold, every mode and corner | met | met, worst +0.057 ns at ff | sign-off |
+| slew, capacitance, fanout | Liberty's and the SDC's | missed: 482 pins over the slew limit at ss, the worst on nets routed far round their pins (7.63 ns); 6 over capacitance | sign-off |
+| clock slew at register clock pins (typical) | at most 150 ps | met, 144.34 ps at `packer.rdata[24]_reg`, 0 of 13,192 pins over | sign-off |
 | port registers' clock arrival | within 0.5 ns of the mean | met | sign-off |
 | global route | no overflow | 0 overflow at adjustments 0.45, 0.35, 0.1, 0.1 | global route stage (r21) |
 | routing, LVS | clean | clean | sign-off |
-| antennas | clean | clean (two repeaters beside sinks that the diode rounds left) | sign-off |
+| antennas | clean | clean | sign-off |
 | DRC | clean | clean (density not checked by the deck) | sign-off |
-| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.782 ns | make report-final |
-| clk_core skew, unscheduled flops | at most 0.7 ns | 1.044 ns | make report-final |
-| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.259 ns, 9 ps over | make report-final |
+| clk_core insertion delay, unscheduled flops | at most 3.5 ns at ss with OCV | 4.632 ns | make report-final |
+| clk_core skew, unscheduled flops | at most 0.7 ns | 0.901 ns | make report-final |
+| scheduled offsets | at most 2.0 ns, each sink within 0.25 ns | SRAM group at 0 ns; pins within 0.221 ns | make report-final |
 | hold buffers | under 8% of standard-cell area | 0.82% | make report-final |
-| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 1.044 ns (estimate, typical-only SRAM view) | make report-final |
-| SRAM read data hold | 0.2 ns | 0.504 ns at ss, 0.804 ns at ff | make report-final |
-| static IR drop (B4) | at most 3% per rail | 0.43% (7.75 mV on VGND), fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off |
+| SRAM read paths (B3) | 2.0 ns of setup slack at ss | 2.292 ns (estimate, typical-only SRAM view) | make report-final |
+| SRAM read data hold | 0.2 ns | 0.525 ns at ss, 0.798 ns at ff | make report-final |
+| listed misses | no worse than `signoff/pending` lists | insertion, skew and capacitance pins at their listed figures; on run r23's database the same check fails on insertion, SRAM read setup, capacitance and clock pin slew | make report-final |
+| static IR drop (B4) | at most 3% per rail | 0.43% (7.77 mV on VGND), fed at the met5 strap ends (estimate: SRAM power from Liberty and 5 mW a macro) | sign-off |
 | scan | eight chains, shift and L8 exit | 13,153 flops in 8 chains flush bit for bit; no reset on leaving shift | tests/scan/run.sh |
 | four-state reset check | no unknown control output after reset | passes | tests/unit/xprop |
 | equivalence, structure, crossings | proved, listed | pass | sign-off |
@@ -65,7 +70,9 @@ mutants, slack, clocks and electrical, each on its row in `signoff/pending`.
 | hand-off models | port arcs within 5% or 20 ps of flat timing | 705 arcs at ss and at ff within 1 ps | make check-handoff |
 
 The block is flat, so flat timing across a hierarchy does not apply. The SDC
-sets no clock-path slew limit, so there is no clock slew script of our own.
+sets no clock-path slew limit. `make report-final` reads the clock pin slew
+at tt only to hold a miss that `signoff/pending` lists to its figure, and
+none is listed now.
 Figures that rest on the SRAMs' typical-only Liberty (every SRAM path, the
 SRAM power and the IR drop) are estimates.
 
@@ -126,7 +133,8 @@ bench, coverage and mutants, and the flow through placement with
 hand-off views (`make eco handoff`), runs `signoff run signoff/vdfll.toml`
 on every check, mode and corner, and then the project's own scripts:
 `make report-final` (clock insertion and skew, the skew schedule, hold
-buffers, SRAM read slack and read data hold), the scan shift simulation
+buffers, SRAM read slack and read data hold, and the listed misses against
+their figures), the scan shift simulation
 (`tests/scan/run.sh`), the four-state reset simulation
 (`tests/unit/xprop/run.sh`) and `make check-floorplan`. It fails when any of
 them fails. It takes a few hours. `make cases` regenerates the bench cases
@@ -134,48 +142,43 @@ from the model.
 
 ## Status
 
-The flow runs from a clean checkout through placement in CI (about 16
-minutes). In run r21, `make signoff` took 4 hours 6 minutes on 8 threads
-through detailed routing, of which 3 hours 19 minutes went to the global
-route stage, most of it in timing repair on the global routes (74 minutes
-in r19 with the same scripts). The ECO stage took 59 minutes in r23, and
-GDS, the hand-off views, the sign-off run and the project's scripts about
-53 minutes more, so a full run takes about 6 hours. The target fails while any check or script fails, as it did in r23.
+The flow runs from a clean checkout through placement in CI (about 14
+minutes). A full `make signoff` takes about six and a half hours on 8
+threads: the global route stage took 3 hours 19 minutes in r21, most of it
+in timing repair on the global routes, the ECO stage 74 minutes in r24, and
+GDS, the hand-off views, sign-off and the project's scripts about an hour.
+The target fails while any check or script fails.
 
-- Setup. Up to run r21 the ECO's resizer had no parasitics source for the
-  nets it changed, so its setup repair could size cells and swap pins but
-  never rebuffer (every attempt ended in `RSZ-0075`). Since run r22 it has
-  placement estimates under the extracted SPEF, and on the same routes the
-  sign-off miss went from 1.596 ns on 24 endpoints (r21) to 0.256 ns on 6.
-  A third repair round on the last routes (r23) took it to 0.208 ns on 4.
-  Each round reaches positive slack on the repair's own estimates and
-  loses 0.23 to 0.47 ns to the route and diodes that follow, so a larger
-  repair margin is the next change.
-- Detoured nets. The detailed route takes some nets far round their pins:
-  r22's final database has 33 nets routed at more than three times the
-  half-perimeter of their pins, 63 mm longer in all. Most of the worst slew
-  and capacitance misses sit on them, and the ECO's resizer, which
-  estimates a changed net as a Steiner tree over its pins, does not see the
-  detour.
-- Placement. The matrix unit was placed on one side of the upper
-  covariance tier in trial r20, to take its wires out of the gaps, but its
-  global route overflowed. The APB unit sits near the die's middle, 1.7 mm
-  east of its pins, so `apb_prdata` runs long wires to the north edge.
+- Setup. The ECO's resizer works on placement estimates under the
+  extracted SPEF and repairs in three rounds. Each round reaches slack near
+  or above zero on its own estimates and loses 0.1 to 0.4 ns to the route
+  and the diodes that follow, so a larger repair margin is the next change.
+- Detoured nets. The detailed route takes some nets far round their pins
+  (33 nets at more than three times the half-perimeter of their pins in
+  r22's final database). The worst slew and capacitance misses sit on
+  them, and the resizer, which estimates a changed net as a Steiner tree
+  over its pins, does not see the detour.
+- Clock tree. Insertion (4.632 ns) and skew (0.901 ns) miss. The latest
+  registers are the correlator's gated context fields, and the farthest
+  groups need about 3 mm of trunk from the port, so the rest of the tree is
+  delayed to meet them. Three different trees have missed
+  the insertion limit (runs r06, r07 and r08 to r24). The ECO mends what
+  the placement leaves on the tree: detoured gap repeaters, leaves
+  stretched along the macro channels, and SRAM clock pins with slow edges
+  or off their schedule.
+- Placement. The placer does not hold the SRAM read registers at their
+  pins. The ECO moves those whose read path keeps less than 2.3 ns (six of
+  ring0's in r24) and buffers data pins over capacitance, and moves no
+  more, since each moved register takes its output, its scan neighbours and
+  its mux select through the channel mouths. The APB unit sits near the
+  die's middle, 1.7 mm east of its pins.
 - Extraction. The ECO, `make report-final` and the hand-off views extract
   with the kit's maximum RC rules at ss and minimum at ff, with the kit's
   contact resistances, as sign-off does.
-- ECO stage. A detailed route that stops with an error (`DRT-1231`, a pin
-  without an access point) is resumed in a fresh session with the named
-  nets' wires removed. Runs r18 to r23 all went that way once.
-- Clock tree. Insertion (4.782 ns) and skew (1.044 ns) still miss, and the
-  SRAM group lands 9 ps outside its 0.25 ns window. The farthest groups
-  need about 3 mm of trunk from the port, and the rest of the tree is
-  delayed to meet them. Three different trees have missed the insertion
-  limit (runs r06, r07 and r08 to r23). Clock-pin slew is over on 121 pins
-  (241.54 ps), led by the ring wrapper's write registers.
-- Slew misses (544 pins at ss). From r22 to r23 the antenna diode pins in
-  the slew report fell from 424 to 156, and most of the worst misses are on
-  the detoured nets above.
+- ECO stage. It runs as a chain of OpenROAD sessions, because a detailed
+  route that stops with `DRT-1231` leaves the router unusable in its
+  session, and an incremental global route after a diode repair in the
+  same session can stop with `GRT-0183`, a fault of this OpenROAD version.
 - Mutants: 24 of 30 and 17 of 20. Survivors 3, 10, 12, 16 and 24 were
   each run beside the unmutated RTL on every bench input with all ports
   compared in every cycle, and `tb/README.rst` gives the reason why no
@@ -185,5 +188,5 @@ GDS, the hand-off views, the sign-off run and the project's scripts about
   catches it, but unit tests do not count in the sign-off draw.
 
 Every item is in `signoff/pending` with its figure, and the run records
-`runs/r21-rtl-fixes-run.rst`, `runs/r22-eco-estimates.rst` and
-`runs/r23-third-repair.rst` give the causes and the next changes.
+`runs/r24-clock-read-eco.rst` and `runs/r21-rtl-fixes-run.rst` give the
+causes and the next changes.
