@@ -258,7 +258,10 @@ runs r19 and r23 (insertion 4.632 against 4.637 ns, skew 0.901 against
 6 capacitance pins against 12, clock pin slew 144.01 ps with none over 150
 against 181.58 ps and 31), and on run r23's final database it failed on
 insertion (4.782 ns), read setup (1.044 ns), capacitance (13 pins) and clock
-pin slew (240.29 ps, 121 pins). The scan shift simulation, the four-state
+pin slew (240.29 ps, 121 pins). With r24's own readings listed
+(``flow/listed_figures.tcl`` at 2a4b045: insertion 4.632 ns, skew 0.901 ns,
+6 capacitance pins), the check at ss passes on r24's database and fails on
+r23's on all three. The scan shift simulation, the four-state
 reset simulation, ``make check-floorplan`` and the hand-off model check
 (705 arcs at ss and at ff within 1 ps of flat timing) passed.
 
